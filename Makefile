@@ -68,7 +68,7 @@ $(BUILD)/1_synth.v: $(call stamp,$(FLOW_DIR)/synth.tcl $(RTL_FILES) $(PLATFORM_V
 
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb: $(call stamp,$(FLOW_DIR)/floorplan.tcl $(BUILD)/1_synth.v) $(COMMON)
+$(BUILD)/2_floorplan.odb: $(call stamp,$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/regions.tcl $(BUILD)/1_synth.v) $(COMMON)
 	$(call run_openroad,2_floorplan,floorplan)
 
 gplace: $(BUILD)/3_gplace.odb

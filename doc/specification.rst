@@ -76,15 +76,19 @@ Window. In the cycle after the decision, while N's word is in stage 7, the
 sequencer drives ``win_select`` (one-hot channel) and ``win_pos`` (N's
 position) and raises ``win_capture``. The selected channel drives samples N-8
 to N+7 from its stages 6 to 8 on ``win_data``, sample N-8+k in bits 8k+7..8k,
-and the other channels drive zero. The interpolator loads the OR of the four
-at the end of that cycle, with ``interp_level``, ``interp_rising`` and
+and the other channels drive zero. The window bus is a chain: each channel ORs
+its own window into the bus from the channel below it (channel 0 starts from
+zero), so only one 128-bit bus runs up strip A. The interpolator loads the end
+of the chain, channel 3's output, at the end of that cycle, with ``interp_level``, ``interp_rising`` and
 ``interp_count`` (N) from the sequencer. ``interp_start`` is high in the cycle
 that ``trig_flag`` is high, ``interp_cancel`` when a flush drops a trigger
 still in its delay. ``interp_busy`` is high from ``win_capture`` until
 ``trig_time_valid``.
 
 Acquisition. Every channel runs its decimation and bank writes on the word in
-stage 8. ``acq_start`` high in a cycle starts the record with the word in
+stage 8. The acquisition unit takes the stage-7 word from the channel's history
+and registers its own copy of stage 8, so that one word a cycle, not two,
+crosses from strip A to strip B. ``acq_start`` high in a cycle starts the record with the word in
 stage 8 in that cycle. ``acq_trigger`` is high in the cycle of ``trig_flag``,
 and then T is position ``acq_trigger_pos`` of the word in stage 8.
 ``acq_abort`` stops and discards. ``acq_decimation`` (D - 1) and
@@ -214,8 +218,8 @@ channel       sample bank            peak bank
 ============  =====================  =====================
 
 Each channel's acquisition unit sits in strip B at the height of its two
-banks. The channel's stage-8 word (64 bits and valid) crosses column R to it
-through the two 55 um gaps or round the column's ends.
+banks. The channel's stage-7 word (64 bits) crosses column R to it through the
+column's two gaps or round its ends.
 
 The gaps of column U carry the wires of the macros on either side: the write
 port of the macro above, which comes in from strip B along the west part of

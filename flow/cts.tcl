@@ -367,6 +367,7 @@ puts [format "cts: %d delay cells at the axi_clk root, mean arrival %.3f ns agai
 # at its clock's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+free_test_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

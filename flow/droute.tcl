@@ -13,7 +13,7 @@ global_connect
 check_placement
 
 # Route
-detailed_route -output_drc $out/reports/7_droute_drc.rpt -output_maze $out/logs/7_droute_maze.log \
+detailed_route -droute_end_iter $droute_iterations -output_drc $out/reports/7_droute_drc.rpt -output_maze $out/logs/7_droute_maze.log \
     -drc_report_iter_step 5 -verbose 1
 
 # Antennas and markers

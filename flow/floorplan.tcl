@@ -435,5 +435,7 @@ repair_tie_fanout -separation 5 $tie_library/$tie/$low
 repair_tie_fanout -separation 5 $tie_library/$tie/$high
 global_connect
 
+source $::env(FLOW_DIR)/regions.tcl
+
 report_design_area
 write_db $out/2_floorplan.odb

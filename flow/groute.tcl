@@ -24,10 +24,16 @@ proc overflow_markers {} {
 }
 
 # Route
-# Without -allow_congestion the router stops with an error on any overflow. The stage then records
-# the markers before it fails.
+# Column R's gaps and ends carry about 450 nets across the column (the stage-7 words, the trigger
+# outputs, the acquisition controls, column R's read chain), close to what they can hold, so the
+# route overflows (run 16). With route_overflow set to "record" the stage counts the markers and goes
+# on, so that every later stage and sign-off see the block; with "stop" it fails here.
 file delete {*}[glob -nocomplain $out/reports/6_congestion*.rpt]
-if {[catch {global_route -verbose -congestion_report_file $out/reports/6_congestion.rpt} message]} {
+if {$route_overflow eq "record"} {
+    global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
+        -congestion_report_file $out/reports/6_congestion.rpt
+    puts "groute: [overflow_markers] overflow markers recorded in reports/6_congestion.rpt"
+} elseif {[catch {global_route -verbose -congestion_report_file $out/reports/6_congestion.rpt} message]} {
     set channel [open $out/reports/6_groute.rpt w]
     puts $channel "overflow_markers [overflow_markers]"
     close $channel
@@ -39,7 +45,7 @@ write_stage_report $out/reports/6_groute_before_repair.rpt
 # Repair on the routing estimate
 set_dont_use [concat $dont_use_cells $clock_buffer_cells $clock_inverter_cells]
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin [dict get $setup_margins groute]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legalize_displacement

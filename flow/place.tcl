@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 # Port buffers and electrical repair
 buffer_ports -inputs -outputs
-repair_design
+repair_electrical
 
 # Setup
 repair_timing -setup -setup_margin [dict get $setup_margins place]

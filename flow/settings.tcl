@@ -22,7 +22,27 @@ proc read_checkpoint {path} {
     read_views
     read_db $path
     read_sdc $::env(SDC)
+    free_test_ports
     source $::env(PLATFORM_DIR)/rc.tcl
+}
+
+# Test ports in the flow
+# The functional SDC holds scan_en and test_mode by case analysis, and repair skips a constant net, so
+# the 5,700 scan-enable pins were left on one unbuffered net (7,600 slew misses in shift). The flow
+# stages free scan_en, so that it gets a buffer tree and the shift paths get hold repair. Its own
+# paths are false here, since it is static in each mode and sign-off times it in shift. test_mode
+# stays held, because freeing it also times the reset synchronizers' bypass (rst_n to the AXI ready
+# outputs, -3.9 ns in run 15), and it is freed only while repair_design buffers it. Sign-off and the
+# hand-off views read each mode's SDC unchanged.
+proc free_test_ports {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
+
+proc repair_electrical {} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Tie cells that drive nothing
@@ -163,6 +183,7 @@ proc read_corners {path} {
     read_liberty -corner ff $platform/$sram.lib
     read_db $path
     read_sdc $::env(SDC)
+    free_test_ports
     source $platform/rc.tcl
 }
 
@@ -182,6 +203,10 @@ set legalize_displacement {1500 300}
 
 # Routing
 set layer_adjustments {met1 0.4 met2 0.2 met3 0.2 met4 0.2}
+set route_overflow record
+set congestion_iterations 30
+# Detailed routing stops after this many iterations, so that a congested route still ends in hours.
+set droute_iterations 20
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set antenna_iterations 5

@@ -227,6 +227,7 @@ module tae
     .level_lo(level_lo[0]),
     .win_select(win_select[0]),
     .win_pos(win_pos),
+    .win_chain_in(128'd0),
     .win_data(channel_window[0]),
     .acq_start(acq_start),
     .acq_abort(acq_abort),
@@ -265,6 +266,7 @@ module tae
     .level_lo(level_lo[1]),
     .win_select(win_select[1]),
     .win_pos(win_pos),
+    .win_chain_in(channel_window[0]),
     .win_data(channel_window[1]),
     .acq_start(acq_start),
     .acq_abort(acq_abort),
@@ -303,6 +305,7 @@ module tae
     .level_lo(level_lo[2]),
     .win_select(win_select[2]),
     .win_pos(win_pos),
+    .win_chain_in(channel_window[1]),
     .win_data(channel_window[2]),
     .acq_start(acq_start),
     .acq_abort(acq_abort),
@@ -341,6 +344,7 @@ module tae
     .level_lo(level_lo[3]),
     .win_select(win_select[3]),
     .win_pos(win_pos),
+    .win_chain_in(channel_window[2]),
     .win_data(channel_window[3]),
     .acq_start(acq_start),
     .acq_abort(acq_abort),
@@ -359,13 +363,10 @@ module tae
     .peak_write_data(peak_write_data[3])
   );
 
-  // only the selected channel drives its window
-  always_comb begin
-    win_data = '0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      win_data = win_data | channel_window[channel];
-    end
-  end
+  // window chain
+  // Only the selected channel drives its window. Each channel ORs its window into the chain from the
+  // channel below, so one 128-bit bus runs up the trigger strip to the interpolator instead of four.
+  assign win_data = channel_window[CHANNELS-1];
 
   // sequencer and interpolator
   logic win_capture;

@@ -9,9 +9,8 @@ module tae_acquisition (
   input  logic rst_n,
   input  logic test_mode,
 
-  // stage 7 and stage 8 words
+  // stage 7 word
   input  logic [63:0] word_ahead,
-  input  logic [63:0] word,
 
   // record control
   input  logic acq_start,
@@ -32,6 +31,15 @@ module tae_acquisition (
   output logic [8:0] peak_write_addr,
   output logic [31:0] peak_write_data
 );
+
+  // stage 8 word
+  // It is registered here rather than taken from the channel's history, so that one word a cycle,
+  // not two, travels from the trigger path to this unit.
+  logic [63:0] word;
+
+  always_ff @(posedge clk) begin
+    word <= word_ahead;
+  end
 
   // record state
   logic active;

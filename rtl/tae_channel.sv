@@ -30,9 +30,10 @@ module tae_channel
   output logic [7:0] level_hi,
   output logic [7:0] level_lo,
 
-  // window
+  // window chain
   input  logic win_select,
   input  logic [2:0] win_pos,
+  input  logic [127:0] win_chain_in,
   output logic [127:0] win_data,
 
   // acquisition
@@ -189,7 +190,7 @@ module tae_channel
   logic [191:0] span;
 
   assign span = {history[6], history[7], history[8]};
-  assign win_data = win_select ? span[8*win_pos +: 128] : 128'd0;
+  assign win_data = win_chain_in | (win_select ? span[8*win_pos +: 128] : 128'd0);
 
   // acquisition on stage 8
   tae_acquisition u_acquisition (
@@ -197,7 +198,6 @@ module tae_channel
     .rst_n(rst_n),
     .test_mode(test_mode),
     .word_ahead(history[7]),
-    .word(history[8]),
     .acq_start(acq_start),
     .acq_abort(acq_abort),
     .acq_trigger(acq_trigger),

@@ -1,4 +1,4 @@
-# core_clk insertion delay and skew at ss over every sink of the built tree
+# core_clk insertion delay and skew at ss over every register and macro clock pin of the built tree
 # usage: CHECK_ODB=build/backend/5_cts.odb [CHECK_SPEF=file | CHECK_PARASITICS=placement|global_routing] \
 #        openroad -exit -no_init -threads 2 scripts/clock_tree.tcl
 
@@ -153,8 +153,14 @@ foreach entry $arrivals {
 if {![llength $arrivals]} { stop "no core_clk sink found in $odb" }
 
 # Figures
-set earliest [lindex $arrivals 0 0]
-set latest [lindex $arrivals end 0]
+# The tree's sinks are the registers' and macros' clock pins. A clock gate's CLK pin is a node inside
+# the tree, one gate delay ahead of the registers it drives, so its arrival is reported but not
+# counted in the skew. Its enable is timed against that arrival like any other setup check.
+set judged [lmap entry $arrivals { expr {[regexp {clkp_\d+$} [lindex $entry 2]] ? [continue] : $entry} }]
+set gate_arrivals [lmap entry $arrivals { expr {[regexp {clkp_\d+$} [lindex $entry 2]] ? $entry : [continue]} }]
+if {![llength $judged]} { stop "no register or macro sink found in $odb" }
+set earliest [lindex $judged 0 0]
+set latest [lindex $judged end 0]
 set skew [expr {$latest - $earliest}]
 set expected [expr {[dict get $netlist register] + [dict get $netlist gate] + 8}]
 puts "clock_tree: $odb, parasitics $parasitics, sky130_fd_sc_hd__ss_100C_1v60 with the SDC's derates"
@@ -162,15 +168,20 @@ puts [format "sinks timed: %d registers, %d gates, %d macros (%d)" \
     [dict get $timed register] [dict get $timed gate] [dict get $timed macro] [llength $arrivals]]
 puts [format "sinks in the netlist: %d registers, %d gates, %d macros, %d other loads; expected %d" \
     [dict get $netlist register] [dict get $netlist gate] [dict get $netlist macro] [dict get $netlist other] $expected]
-puts [format "insertion (latest arrival) %.3f ns, earliest %.3f ns, skew %.3f ns" $latest $earliest $skew]
+puts [format "registers and macros: insertion (latest arrival) %.3f ns, earliest %.3f ns, skew %.3f ns over %d sinks" \
+    $latest $earliest $skew [llength $judged]]
+if {[llength $gate_arrivals]} {
+    puts [format "clock gate CLK pins (not judged): %.3f to %.3f ns over %d gates" \
+        [lindex $gate_arrivals 0 0] [lindex $gate_arrivals end 0] [llength $gate_arrivals]]
+}
 puts "earliest sinks"
-foreach entry [lrange $arrivals 0 4] { puts [format "  %.3f ns  %s" {*}[lrange $entry 0 1]] }
+foreach entry [lrange $judged 0 4] { puts [format "  %.3f ns  %s" {*}[lrange $entry 0 1]] }
 puts "latest sinks"
-foreach entry [lreverse [lrange $arrivals end-4 end]] { puts [format "  %.3f ns  %s" {*}[lrange $entry 0 1]] }
+foreach entry [lreverse [lrange $judged end-4 end]] { puts [format "  %.3f ns  %s" {*}[lrange $entry 0 1]] }
 
 # The same tree without the SDC's derates, for comparison with reports that leave them out
 unset_timing_derate
-set plain [latest_arrivals]
+set plain [lmap entry [latest_arrivals] { expr {[regexp {clkp_\d+$} [lindex $entry 2]] ? [continue] : $entry} }]
 if {[llength $plain]} {
     puts [format "without derates (not judged): insertion %.3f ns, earliest %.3f ns, skew %.3f ns" \
         [lindex $plain end 0] [lindex $plain 0 0] [expr {[lindex $plain end 0] - [lindex $plain 0 0]}]]
@@ -185,4 +196,4 @@ if {[dict get $netlist macro] != 8 || [dict get $timed macro] != 8} {
 }
 if {[llength $arrivals] != $expected} { lappend faults "[llength $arrivals] sinks timed, $expected in the netlist" }
 if {[llength $faults]} { stop [join $faults ", "] }
-puts [format "PASS clock_tree: insertion %.3f ns, skew %.3f ns over %d sinks" $latest $skew [llength $arrivals]]
+puts [format "PASS clock_tree: insertion %.3f ns, skew %.3f ns over %d register and macro sinks" $latest $skew [llength $judged]]
