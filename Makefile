@@ -169,7 +169,9 @@ own-checks: $(FINAL_ODB)
 	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) openroad -exit -no_init -threads $(THREADS) scripts/clock_tree.tcl || status=1; \
 	CHECK_ODB=$(FINAL_ODB) openroad -exit -no_init -threads $(THREADS) scripts/correlation.tcl || status=1; \
 	CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINAL_SPEF) CHECK_PLACE_ODB=$(BUILD)/4_place.odb CHECK_CTS_ODB=$(BUILD)/5_cts.odb \
-	    CHECK_GROUTE_ODB=$(BUILD)/6_groute.odb openroad -exit -no_init -threads $(THREADS) scripts/stage_margins.tcl || status=1; \
+	    CHECK_GROUTE_ODB=$(BUILD)/6_groute.odb CHECK_OUT=$(BUILD)/checks/stage_margins \
+	    openroad -exit -no_init -threads $(THREADS) scripts/stage_margins.tcl || status=1; \
+	scripts/check_backend_cases.sh $(BUILD) || status=1; \
 	exit $$status
 
 early: $(CHECK_ODB)

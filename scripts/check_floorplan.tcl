@@ -202,7 +202,7 @@ if {$failures == $item_start} { pass "supply pins on met5, signal pins below, si
 # Scan chains: scan_in[i] through the flops' SCD and Q to scan_out[i], one clock domain each
 # The port that drives a net, through buffers, clock buffers and clock gates
 proc source_port {net} {
-    for {set depth 0} {$depth < 30} {incr depth} {
+    for {set depth 0} {$depth < 100} {incr depth} {
         if {$net eq "NULL"} { return "" }
         set ports [$net getBTerms]
         if {[llength $ports]} { return [[lindex $ports 0] getName] }
