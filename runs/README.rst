@@ -19,6 +19,11 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold  o
 9    columns, density 0.76       trial global route  -0.22     -0.52     --    101,934     --   46.0%          06
 10   columns, regions again      global placement    --        --        --    --          --   46.0%          06
 11   columns at 40% (diagnosis)  trial global route  -1.23     -8.79     --    87,029      --   39.9%          06
+12   regions of several boxes    global placement    --        --        --    --          --   46.0%          07
+13   strips A and B as regions   quick global route  --        --        --    63,302      --   46.0%          07
+14   one region per read row     global placement    --        --        --    diverged    --   46.0%          07
+15   stage 7 crossing, chain     placement           -7.66     -3780     --    --          --   46.0%          07
+16   read rows laid by script    global route        -9.37     -293.2    -1.43 122,030     --   46.0%          07
 ===  ==========================  ==================  ========  ========  ====  ==========  ===  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -27,4 +32,11 @@ the placer's final overflow, and for run 9 the total overflow of a global
 route with 30 extra iterations (its trial route stopped at the 20,000
 markers that the report holds). Hold is
 not judged before the clock tree. Runs 1 to 3 took 8 lanes and 25,100 cells,
-runs 4 to 10 16 lanes and 28,700 cells (35,700 placed in run 9).
+runs 4 to 14 16 lanes and 28,700 cells (35,700 placed in run 9), runs 15 and
+16 the RTL with the stage-7 crossing and the window chain (317,874 um2 of
+cells). Run 13's overflow is from a quick global route of the legalized
+global placement (no repair, 10 extra iterations). Run 16's slack and hold
+are the global-route estimate after the clock tree, before repair at that
+stage; after the tree alone they were -1.15 ns (ss) and +0.10 ns (ss), -0.004
+ns (ff). Its quick route, comparable with run 13's, had a total overflow of
+30,434.

@@ -10,16 +10,18 @@ AXI4-Lite. It is one flat block on sky130hd with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, built with our own Yosys and
 OpenROAD Tcl flow.
 
-![placed cell density, two macro columns and three logic strips](runs/06_placement_density.png)
+![placed cell density of run 16, two macro columns and three logic strips](runs/07_placement_density.png)
 
 **Status: not signed off.** The RTL passes its testbench, coverage and
 mutant bars. The block is placed on its designed floorplan (a column of three
 rotated macros and a column of five flat ones, with three full-height strips
-of logic) at the 46% starting utilization, and the placed slack at the slow
-corner is -0.22 ns (run 9). That placement does not route on met1 to met4:
-its trial global route asks for 86% of every track and 107% of met2
-(doc: floorplan budget). Clock tree, routing, GDS and the full sign-off run
-come after that. Open items are in `signoff/pending`.
+of logic) at the 46% starting utilization, with global placement holding the
+trigger path to strip A and the acquisition to strip B (run 16). Its clock
+tree meets the insertion and skew limits. It does not route on met1 to met4:
+about 450 nets must cross the column of rotated macros, close to what its
+gaps and ends hold, and the global route after the tree overflows (run 16,
+runs/07_unit_regions.rst). Detailed routing, the GDS and the whole sign-off
+run have not been reached. Open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,10 +30,12 @@ come after that. Open items are in `signoff/pending`.
 | sample rate per channel | 640 MS/s, every cycle | 640 | bench `test=workload` |
 | trigger latency, west pins to `trig_flag` | 10 cycles | 8 | bench `test=workload` |
 | interpolated time after `trig_flag` (16 lanes) | 12 cycles | 10 | bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed: WNS -0.22 ns, TNS -0.52 ns (placement estimate); not routed | run 9 |
-| starting utilization, aspect ratio | 46%, 1.6 | 46.0%, 1.600 (core 1,358.4 x 2,173.3 um) | run 9 |
-| placed cells | about 38,000 | 35,700 (28,700 synthesized, 16 lanes) | run 9 |
-| trial global route overflow | none | 101,934 (met2 at 107%) | run 9 |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed: WNS -1.08 ns; after the tree -1.15 ns (placement estimate); global-route estimate -9.37 ns; not routed | run 16 |
+| hold | 0.05 ns uncertainty, ss and ff | after the tree +0.10 ns (ss), -0.004 ns (ff), placement estimate | run 16 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.330 ns, 0.489 ns over 5,426 registers and 8 macros (placement estimate) | run 16, `scripts/clock_tree.tcl` |
+| starting utilization, aspect ratio | 46%, 1.6 | 46.0%, 1.600 (core 1,362.1 x 2,178.7 um) | run 16 |
+| placed cells | about 38,000 | 31,300 without taps (16 lanes, 317,874 um2 synthesized) | run 16 |
+| global route overflow | none | 122,030 after the tree (met2 at 112%) | run 16 |
 | coverage, lines and branches | 90% | 99.8%, 98.8% | signoff `coverage` |
 | mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 (the survivor cannot reach a port under the minimum reset lengths) | signoff `mutants` |
 | no control output unknown after each reset | all | 64 of 64 checks | `scripts/four_state.sh` |
@@ -87,9 +91,12 @@ global placement's netlist only, since no final netlist exists yet.
 eight `clk0` pins included), `scripts/correlation.tcl` (per-layer wire R and
 C against OpenRCX) and `scripts/stage_margins.tcl` (routed slack of the 200
 worst endpoints against each stage's estimate and margin) run in
-`make signoff`; without a routed block only the clock-tree check has run, on
-the first tree (3.25 ns of insertion, 0.91 ns of skew against 0.6 ns, over
-5,599 sinks with the SDC's derates).
+`make signoff`, with their bad inputs in `scripts/check_backend_cases.sh`.
+The clock-tree check judges the registers' and macros' clock pins and reports
+the clock gates' CLK pins apart, since a gate is a node inside the tree. Without
+a routed block only the clock-tree check and its two bad inputs have run
+(run 16: 3.330 ns, 0.489 ns); the correlation and stage-margin checks and
+their bad inputs wait for one.
 
 ## Verification
 
