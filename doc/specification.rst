@@ -221,6 +221,23 @@ Each channel's acquisition unit sits in strip B at the height of its two
 banks. The channel's stage-7 word (64 bits) crosses column R to it through the
 column's two gaps or round its ends.
 
+Global placement holds each unit to its strip with two regions, one
+rectangle each: strip A for the channels' trigger path, the sequencer, the
+interpolator, the AXI slave and register bus and column R's read registers,
+strip B for the acquisition units and the readout. Cells of the top level
+and of the synchronizers follow the cells they connect to. Column R's gaps
+get no unit, so they stay free for the nets that cross the column. The read
+registers and chain gates of each flat macro are laid out by the floorplan
+script along the row above the macro, each bit beside its dout1 pin, and
+held there during global placement. The regions are removed before
+legalization, so repair and clock buffers go wherever they are needed.
+
+Even so, 475 signals cross column R (run 16), against 317 horizontal tracks
+in its gaps and ends and 555 with the die margins past its ends, and the
+block does not route. The four stage-7 words are 256 of them and cannot be
+narrowed while the channels' front ends sit west of the column and the write
+ports east of it.
+
 The gaps of column U carry the wires of the macros on either side: the write
 port of the macro above, which comes in from strip B along the west part of
 the gap, and the read data of the macro below. dout1 may drive only 27.6 fF

@@ -24,9 +24,8 @@ proc overflow_markers {} {
 }
 
 # Route
-# Column R's gaps and ends carry about 450 nets across the column (the stage-7 words, the trigger
-# outputs, the acquisition controls, column R's read chain), close to what they can hold, so the
-# route overflows (run 16). With route_overflow set to "record" the stage counts the markers and goes
+# 475 nets cross column R (the stage-7 words, the trigger outputs, the acquisition controls, column
+# R's read chain) through 317 tracks in its gaps and ends, so the route overflows (run 16). With route_overflow set to "record" the stage counts the markers and goes
 # on, so that every later stage and sign-off see the block; with "stop" it fails here.
 file delete {*}[glob -nocomplain $out/reports/6_congestion*.rpt]
 if {$route_overflow eq "record"} {

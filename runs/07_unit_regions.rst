@@ -99,12 +99,21 @@ extra iterations, still overflows::
     met4             82511         55555           67.33%             1 /  6 / 6525
     Total           545941        510723           93.55%            19 / 23 / 122030
 
-The markers still lie mostly over column R. What crosses it now is close to
-what its openings hold: the four stage-7 words (256 nets), the trigger
-outputs (86), the acquisition controls and column R's read chain, about 450
-nets, against about 360 tracks in the two 62 um gaps and some 160 more in
-the die margins past the column's ends, before the macros' own pins in the
-gaps take their share. No placement fixes that. The next step is an
+The markers still lie mostly over column R. The floorplan budget
+(``make budget``) of run 16's placement counts what crosses it against the
+horizontal tracks of its openings::
+
+    budget: strip A | 165.6 | 352182 | 266892 | 76% | u_interpolator 73229, u_channel1 35172, u_channel2 35045
+    budget: strip B | 72.4 | 139791 | 105761 | 76% | u_channel0 21863, u_channel3 21667, u_channel1 21437
+    budget: column | signals crossing | tracks in gaps and ends | with die margins | use
+    budget: R | 475 | 317 | 555 | 86%
+    budget: U | 52 | 142 | 380 | 14%
+
+The 475 are the four stage-7 words (256 nets), the trigger outputs (86), the
+acquisition controls and column R's read chain and read addresses. The gaps
+and ends hold 317 tracks, and only the die margins past the column's ends
+bring that to 555, before the macros' own pins in the gaps take their share.
+No placement fixes that. The next step is an
 arrangement in which the sample words do not have to cross a macro column
 between the channel front ends and the write ports.
 

@@ -18,8 +18,8 @@ rotated macros and a column of five flat ones, with three full-height strips
 of logic) at the 46% starting utilization, with global placement holding the
 trigger path to strip A and the acquisition to strip B (run 16). Its clock
 tree meets the insertion and skew limits. It does not route on met1 to met4:
-about 450 nets must cross the column of rotated macros, close to what its
-gaps and ends hold, and the global route after the tree overflows (run 16,
+475 nets must cross the column of rotated macros, whose gaps and ends hold
+317 tracks (555 with the die margins), and the global route after the tree overflows (run 16,
 runs/07_unit_regions.rst). Detailed routing, the GDS and the whole sign-off
 run have not been reached. Open items are in `signoff/pending`.
 
