@@ -34,9 +34,9 @@ DR-6   width limits under 8 minus a position offset    serious   signed 26-bit c
 DR-7   a second trigger inside the interpolation       serious   no trigger accepted and no arm completed while     ``test=back_to_back``
        either queued, corrupted the window or lost               the interpolator is busy
        its time
-DR-8   channels in the edge bands sent events,         serious   floorplan rebuilt from the synthesized figures;    floorplan budget; trial global
-       windows and the register bus past a macro row             see SR-4, RR-1 and FR-1                            route of run 9: overflows
-                                                                                                                    (met2 at 107%), open
+DR-8   channels in the edge bands sent events,         serious   floorplan rebuilt from the synthesized figures;    floorplan budget; global route
+       windows and the register bus past a macro row             see SR-4, RR-1 and FR-1                            of run 16: overflows (met2 at
+                                                                                                                    112%), open
 DR-9   rotated SRAMs have met4 ring strips parallel    serious   macro grid with met5 straps over both ends'        power-grid check at floorplan
        to met5, so a regular grid reaches one rail of            strips of each rotated macro                       in CI (passes, run 9); signoff
        each macro only                                                                                              grid and macros not run yet
@@ -112,7 +112,11 @@ id     failing case                                    severity  fix            
 FR-1   strip A reaches strip B only through column R:  serious   AXI slave and register bus moved beside strip A,   floorplan budget and trial
        two 55 um gaps and the ends give about 420                trigger outputs taken round column U's ends, read  global route (run 9): 461
        tracks for about 420 wires (sample words,                 data joined in one chain per column, die margins   crossings, and the route does
-       trigger outputs, register bus)                            counted and routed                                 not fit
+       trigger outputs, register bus)                            counted and routed; then unit regions, one         not fit; floorplan budget (run
+                                                                 stage-7 word per channel across the column and     16): 475 crossings for 317
+                                                                 the window bus as a chain (run 16)                 tracks, 555 with the die
+                                                                                                                    margins; route overflows
+                                                                                                                    (122,030), open
 FR-2   dout1 of a flat macro lies 153 to 540 um from   serious   the first row above each flat macro stays in its   slew, capacitance and fanout at
        strip E; at 0.09 to 0.2 fF/um up to 128 nets              gap and holds that macro's read-data registers     sign-off (not run yet)
        exceed dout1's 27.6 fF limit
