@@ -120,9 +120,10 @@ between the channel front ends and the write ports.
 Not checked
 -----------
 
-Run 16 went no further than global routing: repair on the global-route
-estimate, detailed routing, the GDS and the sign-off run were not reached
-on it. The quick routes of runs 13 and 16 leave out the tree and repair, so
+Run 16 went no further than global routing. Repair on the global-route
+estimate (-9.37 ns) ran for 30 minutes without finishing its first
+repair_design pass and was stopped, so no 6_groute.odb was written, and
+detailed routing, the GDS and the sign-off run were not reached. The quick routes of runs 13 and 16 leave out the tree and repair, so
 they are lower than a stage's own route of the same placement. Global
 placement with the regions took 1,766 s on 8 threads, against 795 s in run 9.
 The layout picture is run 16's placement.
