@@ -1,7 +1,8 @@
 # Scan chains stitched by location
-# Each domain's flops are put in one snake order, band by band from the south and strip by strip
-# within a band, so that a chain crosses a macro row only where its band ends. The core_clk order is
-# cut into 16 chains of equal length, chain 16 holds the axi_clk flops and chain 17 the rd_clk flops.
+# Each domain's flops are put in one snake order: up strip A from the south, then down the east side
+# of column R from the north, four cell rows at a time with x reversed on every other level. So the
+# order crosses column R once, at its north end, and the core_clk order is cut into 16 chains of equal
+# length. Chain 16 holds the axi_clk flops and chain 17 the rd_clk flops.
 
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_pairs]
@@ -46,21 +47,15 @@ proc clock_domain {block port} {
     return $flops
 }
 
-# Snake order: band between macro rows, then strip of four cell rows, then x, reversed on odd strips
-proc snake_order {flops row_tops strip} {
+# Snake order: side of column R, then level of four cell rows (up the west side, down the east
+# side), then x, reversed on odd levels
+proc snake_order {flops split strip} {
     set keyed {}
     foreach inst $flops {
         lassign [flop_location $inst] x y
-        set band 0
-        set floor 0
-        foreach top $row_tops {
-            if {$top < $y} {
-                incr band
-                set floor $top
-            }
-        }
-        set level [expr {($y - $floor) / $strip}]
-        lappend keyed [list $inst $band $level [expr {$level % 2 ? -$x : $x}]]
+        set side [expr {$x < $split ? 0 : 1}]
+        set level [expr {$y / $strip}]
+        lappend keyed [list $inst $side [expr {$side ? -$level : $level}] [expr {$level % 2 ? -$x : $x}]]
     }
     set ordered {}
     foreach entry [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]] {
@@ -90,19 +85,24 @@ if {$traced != $total} {
 }
 
 # Chains
-set row_tops {}
+set column_x0 ""
+set column_x1 ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend row_tops [[$inst getBBox] yMax] }
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    set box [$inst getBBox]
+    set column_x0 [expr {$column_x0 eq "" ? [$box xMin] : min($column_x0, [$box xMin])}]
+    set column_x1 [expr {$column_x1 eq "" ? [$box xMax] : max($column_x1, [$box xMax])}]
 }
-set row_tops [lsort -integer -unique $row_tops]
+if {$column_x0 eq ""} { error "scan: no rotated macros to split the order at" }
+set split [expr {($column_x0 + $column_x1) / 2}]
 set strip [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set core_order [snake_order [dict get $domains core] $row_tops $strip]
+set core_order [snake_order [dict get $domains core] $split $strip]
 set groups {}
 set count [llength $core_order]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend groups [lrange $core_order [expr {$chain * $count / $core_chains}] [expr {($chain + 1) * $count / $core_chains - 1}]]
 }
-lappend groups [snake_order [dict get $domains axi] $row_tops $strip] [snake_order [dict get $domains rd] $row_tops $strip]
+lappend groups [snake_order [dict get $domains axi] $split $strip] [snake_order [dict get $domains rd] $split $strip]
 
 # Stitching
 # A chain may not end on a synchronizer's first stage, whose output must feed only the second stage,
