@@ -21,7 +21,7 @@ DR-1   ``trig_time`` took the trigger sample's count   serious   ``trig_time`` =
 DR-2   the window came from a channel fixed by         serious   the completing channel's history drives the        ``test=trigger_time``: patterns
        register, so a pattern completed by another               window, lowest channel on a tie                    completed by each channel
        channel was interpolated on flat samples
-DR-3   the record held P + 1 + (512 - P) = 513 words,  serious   512 - P words from the trigger word on, P from      ``test=records``: P = 0, 1,
+DR-3   the record held P + 1 + (512 - P) = 513 words,  serious   512 - P words from the trigger word on, P from     ``test=records``: P = 0, 1,
        overwriting its own oldest word                           0 to 511                                           256, 511, first and last word
 DR-4   toggles for bank ownership, reset on one side,  serious   four-phase level handshake cleared by either       ``test=reset_core``,
        gave phantom or lost records                              reset; any reset discards the record; minimum      ``test=reset_readout``
@@ -140,3 +140,43 @@ FR-8   figures and pin descriptions were wrong in      minor     corrected in th
        strip B; strip A with column R's gaps is 0.412
        mm2, 53%)
 =====  ==============================================  ========  =================================================  ===============================
+
+Review of the column R arrangement
+----------------------------------
+
+Run 16 placed every acquisition unit in strip B, and 475 signals crossed
+column R. The floorplan was then rearranged (channel 0's banks turned to be
+written from strip A, strip E given to strips A and B, a die 1.6 times as
+tall as wide), and that arrangement was reviewed from the requirements, the
+specification and the new floorplan alone.
+
+=====  ==============================================  ========  =================================================  ===============================
+id     failing case                                    severity  fix                                                covered by
+=====  ==============================================  ========  =================================================  ===============================
+CR-1   the read chain ran from column R's registers    serious   column U has a chain of its own from its first     floorplan budget and global
+       in strip B into column U's read rows, so each             macro to its fifth; the two macros of column R     route (run 17)
+       gap's west end carried a write port, a chain              read into strip B have a second chain and the
+       and read controls, 77 to 109 wires for about              one read into strip A a third, ORed at the
+       50 adjusted tracks                                        readout
+CR-2   the north half of column R (upper gap and       serious   channel 0's banks moved to the two northern        floorplan budget (run 17)
+       north margin, 338 tracks) carried about 306               macros, channel 1's sample bank to the south one,
+       crossings (channels 1 and 3, trig_time, read              so the three crossing words use the south end and
+       chain of the north macro), the south half                 both gaps
+       about 142
+CR-3   strip B needs about 220 vertical tracks near    serious   the north macros of column R are written from      global route (run 17)
+       y 1,600 um against 163 adjusted                           strip A and read into strip B, so channel 1's
+                                                                 word and read chain leave that part of strip B;
+                                                                 trig_time passes round the north end
+CR-4   column R's write-side ties and enable           minor     ties stay where they were placed, beside their     floorplan log (run 17)
+       inverters went to the strip of the macro's                pins; the enable's inverter follows its driver
+       read side, 15 needless crossings
+CR-5   the flat macros' write-side ties were laid      minor     only read-port cells are laid out in the read      floorplan log (run 17)
+       out in the read row, 420 um from their pins               rows
+CR-6   figures in the specification and comments       minor     corrected                                          none needed
+       disagreed with the floorplan log (core size,
+       strip split, clock sinks by strip)
+CR-7   the readout pins spanned 300 um over the        minor     readout pins kept above strip B, control and test  floorplan check in CI
+       macro columns, the control pins ran under                 pins below strip A
+       column R
+=====  ==============================================  ========  =================================================  ===============================
+

@@ -88,7 +88,7 @@ still in its delay. ``interp_busy`` is high from ``win_capture`` until
 Acquisition. Every channel runs its decimation and bank writes on the word in
 stage 8. The acquisition unit takes the stage-7 word from the channel's history
 and registers its own copy of stage 8, so that one word a cycle, not two,
-crosses from strip A to strip B. ``acq_start`` high in a cycle starts the record with the word in
+crosses from strip A to strip B for channels 1 to 3. ``acq_start`` high in a cycle starts the record with the word in
 stage 8 in that cycle. ``acq_trigger`` is high in the cycle of ``trig_flag``,
 and then T is position ``acq_trigger_pos`` of the word in stage 8.
 ``acq_abort`` stops and discards. ``acq_decimation`` (D - 1) and
@@ -170,27 +170,37 @@ and the core is 1.6 times as tall as wide. At 0.50 mm2 of cells the core is
 3.36 mm2, about 1,450 um wide and 2,320 um tall. The measured figures are in
 the floorplan budget.
 
-The outline leaves little room. At the measured cell area (0.310 mm2 with 16
-lanes) the core is 1,357.9 um wide and 2,173.3 um tall, and the macros take
-77% of it. Two flat macros side by side need 1,366.2 um, so they do not fit.
+The outline leaves little room. At the measured cell area (0.318 mm2 with 16
+lanes) the core is 1,362.1 um wide and 2,178.7 um tall, and the macros take
+77% of it. The die adds 25.3 um on the east and west sides and 40.8 um on the
+north and south sides, so that it is 1.6 times as tall as wide as well
+(1,412.7 x 2,260.3 um). Two flat macros side by side need 1,366.2 um, so they do not fit.
 Three columns of rotated macros fit, but leave 108 um of width for every
 vertical channel together, and a global placement of that grid overflowed
 three quarters of its routing tiles (run 4). The block therefore has one
 column of three rotated macros (R) and one column of five flat macros (U).
-Together they take 1,099.6 um of the width and leave 258 um for three strips
-of logic, each the full height of the core:
+Together they take 1,099.6 um of the width. Column U stands against the east
+edge of the core, and the 262.4 um left over form two strips of logic, each
+the full height of the core:
 
 =========  ==========  =============================================================
 part       width (um)  contents
 =========  ==========  =============================================================
-strip A    165.6       trigger path of the four channels (input register, compare,
-                       hysteresis, qualifiers, history, register slice), sequencer,
-                       interpolator, AXI slave and register bus at the south end
-column R   416.5       three rotated macros, 55.2 um apart
-strip B    68.3        acquisition units beside the macros' write corners
+strip A    196.0       trigger path of the four channels (input register, compare,
+                       hysteresis, qualifiers, history, register slice), channel 0's
+                       acquisition unit, sequencer, interpolator, AXI slave and
+                       register bus at the south end
+column R   416.5       three rotated macros, 62.1 um apart
+strip B    66.5        acquisition units of channels 1 to 3, readout
 column U   683.1       five flat macros, 18.2 um apart
-strip E    24.4        wires from column U's read-data registers to the north
 =========  ==========  =============================================================
+
+Their synthesized cells (0.246 and 0.068 mm2) fill 59% and 54% of them.
+Strip B is kept a little wider than its cells need, because it also carries
+the write ports of the flat macros and the stage-7 words up and down to the
+acquisition units. An earlier split with a third
+strip of 24.4 um east of column U for wires only left strips A and B at 76%
+once placed, and that placement did not route (run 16).
 
 The macros of each column stand at a pitch that is a multiple of 6.9 um, from
 the south edge of the core up, with each top edge 0.8 um above a multiple of
@@ -201,60 +211,68 @@ wmask0, addr0[1:0]) sits on the bottom edge between 80 and 296 um from the
 left corner, with clk0, csb0, web0 and addr0[8:2] on the left edge within
 185 um of that corner. Read data dout1 runs along the top edge from 144 to
 531 um, with addr1[1:0] and clk1 further right. csb1 and addr1[6:2] are on the
-right edge and addr1[8:7] on the bottom edge near the right corner. The flat
-macros of column U stand in R0, so their write corners face strip B and their
-dout1 edge faces the gap above. The rotated macros of column R stand in R90,
-with din0 on the east side and clk0, csb0, web0 and addr0[8:2] on the bottom
-edge near its east end, so their write corners also face strip B, and their
-dout1 runs along the west side into strip A.
+right edge and addr1[8:7] on the bottom edge near the right corner.
 
-============  =====================  =====================
-channel       sample bank            peak bank
-============  =====================  =====================
-0             R, south               U, first from south
-1             U, second              R, middle
-2             U, third               U, fourth
-3             R, north               U, fifth
-============  =====================  =====================
+==========  =================  ===========  ============  ===========
+slot        bank               orientation  write corner  dout1 edge
+==========  =================  ===========  ============  ===========
+R1 (south)  channel 1, sample  R90          south-east    west
+R2          channel 0, sample  R270         north-west    east
+R3 (north)  channel 0, peak    MXR90        south-west    east
+U1 (south)  channel 1, peak    R0           south-west    north
+U2          channel 2, sample  R0           south-west    north
+U3          channel 2, peak    R0           south-west    north
+U4          channel 3, sample  R0           south-west    north
+U5 (north)  channel 3, peak    R0           south-west    north
+==========  =================  ===========  ============  ===========
 
-Each channel's acquisition unit sits in strip B at the height of its two
-banks. The channel's stage-7 word (64 bits) crosses column R to it through the
-column's two gaps or round its ends.
+Channel 0 has both banks in column R, written from strip A, with the two write
+corners facing each other across the upper gap. Its acquisition unit sits in
+strip A between them, beside its own trigger path, so its stage-7 word never
+leaves strip A. Channels 1 to 3 have their acquisition units in strip B at the
+height of their banks, and their stage-7 words (64 bits each) cross column R
+in three places: channel 1's at the south end, channel 2's through the lower
+gap and channel 3's through the upper gap. Before this arrangement every
+channel's acquisition sat in strip B, and 475 signals crossed column R
+against 317 horizontal tracks in its gaps and ends (run 16).
 
 Global placement holds each unit to its strip with two regions, one
-rectangle each: strip A for the channels' trigger path, the sequencer, the
-interpolator, the AXI slave and register bus and column R's read registers,
-strip B for the acquisition units and the readout. Cells of the top level
-and of the synchronizers follow the cells they connect to. Column R's gaps
-get no unit, so they stay free for the nets that cross the column. The read
-registers and chain gates of each flat macro are laid out by the floorplan
-script along the row above the macro, each bit beside its dout1 pin, and
-held there during global placement. The regions are removed before
-legalization, so repair and clock buffers go wherever they are needed.
-
-Even so, 475 signals cross column R (run 16), against 317 horizontal tracks
-in its gaps and ends and 555 with the die margins past its ends, and the
-block does not route. The four stage-7 words are 256 of them and cannot be
-narrowed while the channels' front ends sit west of the column and the write
-ports east of it.
+rectangle each: strip A for the channels' trigger path, channel 0's
+acquisition, the sequencer, the interpolator, the AXI slave and register bus,
+and the read registers of the south macro of column R, strip B for the other
+acquisition units, the readout and the read registers of the two northern
+macros of column R. The ties of every macro stay beside the pins they drive,
+and the inverter of each write enable follows the acquisition unit. Cells of the top level and of the synchronizers follow the
+cells they connect to. Column R's gaps get no unit, so they stay free for the
+nets that cross the column. The read registers and chain gates of each flat
+macro are laid out by the floorplan script along the row above the macro,
+each bit beside its dout1 pin, and held there during global placement. The
+regions are removed before legalization, so repair and clock buffers go
+wherever they are needed.
 
 The gaps of column U carry the wires of the macros on either side: the write
 port of the macro above, which comes in from strip B along the west part of
 the gap, and the read data of the macro below. dout1 may drive only 27.6 fF
-in the SRAM's Liberty view, too little for a wire to strip E, so the first row
+in the SRAM's Liberty view, too little for a long wire, so the first row
 above each flat macro stays in the gap and holds that macro's read-data
-registers. The other rows across the gaps are cut back to strips B and E.
-The registers' outputs run east to strip E and north to the readout. The read
-data of column R is registered in strip A beside the west side of each macro.
+registers, fed by the met4 straps that cross the gap. The other rows across
+the gaps are cut back to strip B. Read words pass through three OR chains,
+one for each side that read registers stand on, south to north: up column U
+from its first macro to its fifth, through the east sides of column R's two
+northern macros in strip B, and from the south macro of column R in strip A.
+All three end at the readout, north in strip B. The chain of column U keeps to
+its own read rows and the die margin east of the column, so it never takes
+tracks at the west ends of the gaps, where the write ports come in.
 
 Pins follow the data flow. Each channel's 64 sample bits and valid enter the
-west edge in bit order within the quarter of its height nearest its banks,
-channel 0 lowest, with ``clk`` and ``rst_n`` at mid-height. The trigger
-outputs leave on the east edge near its two ends: the flag and count near the
-south end, the time near the north end. Their wires pass round the ends of
-column U rather than through its gaps, which are full. The readout port is on
-the north edge above strip B, and the AXI4-Lite and test ports are on the
-south edge below strip A. Signals use met1 to met4. met5 carries only the
+west edge in bit order within the quarter of its height nearest the banks it
+writes. From the south the quarters hold channels 1, 2, 0 and 3, and ``clk``
+and ``rst_n`` sit at mid-height. The trigger outputs leave on the east edge
+near its two ends: the flag and count near the south end, the time near the
+north end. Their wires pass round the ends of column U rather than through its
+gaps, which are full, and run along the die margin east of it. The readout port
+is on the north edge above strip B (62 um for its 38 pins), and the AXI4-Lite
+and test ports are on the south edge below strip A. Signals use met1 to met4. met5 carries only the
 power grid.
 
 Power

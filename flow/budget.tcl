@@ -47,7 +47,7 @@ foreach {stance label x0 x1} [list rotated R $rotated_x0 $rotated_x1 upright U $
     lappend places [list "$label north end" $x0 $low $x1 $core_y1]
     if {$stance eq "rotated"} { lappend places [list "strip B" $rotated_x1 $core_y0 $upright_x0 $core_y1] }
 }
-lappend places [list "strip E" $upright_x1 $core_y0 $core_x1 $core_y1]
+if {$core_x1 - $upright_x1 >= 1.0} { lappend places [list "strip E" $upright_x1 $core_y0 $core_x1 $core_y1] }
 
 # Row area of each place, which is where cells can stand
 proc overlap {a0 a1 b0 b1} {

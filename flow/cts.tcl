@@ -110,9 +110,9 @@ proc port_point {port} {
 }
 
 # Core sinks by strip
-# Column R is found from the rotated macros. Sinks west of its middle belong to strip A, the rest,
-# the eight clk0 pins among them, to strip B. Each strip's sinks are cut by height into groups of
-# equal count, one tap for each.
+# Column R is found from the rotated macros. Sinks west of its middle belong to strip A, among them
+# the clk0 pins of the two macros written from strip A, and the rest to strip B. Each strip's sinks
+# are cut by height into groups of equal count, one tap for each.
 set clock_net [[$block findBTerm clk] getNet]
 set sinks [dict create A {} B {}]
 set rotated {}

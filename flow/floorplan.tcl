@@ -53,12 +53,14 @@ set site_width 0.46
 set row_height 2.72
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($aspect_ratio * $core_width / $row_height) * $row_height}]
+# The die is 1.6 times as tall as wide too, so the north and south margins are wider than the east
+# and west ones, and they carry the wires that pass round the ends of the macro columns.
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+set margin_y [expr {round(($aspect_ratio * $die_width - $core_height) / 2 / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%%" \
-    $cell_area $core_width $core_height $die_width $die_height \
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f), starting utilization %.1f%%" \
+    $cell_area $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}] \
     [expr {100 * $cell_area / ($core_width * $core_height - [llength $macros] * $macro_long * $macro_short)}]]
 
 initialize_floorplan -site unithd \
@@ -111,22 +113,7 @@ if {[lindex $rotated_rows 0] < $core_y0 || [lindex $upright_rows 0] < $core_y0 \
 puts [format "floorplan: strips A %.2f, B %.2f, E %.2f um; gaps %.2f um in column R, %.2f um in column U" \
     {*}[dict values $strips] [expr {$rotated_pitch - $macro_long}] [expr {$upright_pitch - $macro_short}]]
 
-# Banks by slot
-# Each channel's two banks sit at the height of its acquisition unit in strip B, and every write
-# corner faces strip B. Column R reads out to the west into strip A, column U to the north of each
-# macro and on into strip E.
-set slots {
-    u_bank0_sample/u_macro {R 0}
-    u_bank1_peak/u_macro   {R 1}
-    u_bank3_sample/u_macro {R 2}
-    u_bank0_peak/u_macro   {U 0}
-    u_bank1_sample/u_macro {U 1}
-    u_bank2_sample/u_macro {U 2}
-    u_bank2_peak/u_macro   {U 3}
-    u_bank3_peak/u_macro   {U 4}
-}
-if {[llength $macros] != [dict size $slots]} { error "[llength $macros] macros for [dict size $slots] slots" }
-set wanted [dict create R {rotated west {south east}} U {upright north {south west}}]
+if {[llength $macros] != [dict size $macro_slots]} { error "[llength $macros] macros for [dict size $macro_slots] slots" }
 
 proc pin_centre {inst pin} {
     set box [[$inst findITerm $pin] getBBox]
@@ -164,9 +151,9 @@ proc stance {inst} {
 }
 
 # Each macro takes the orientation whose transformed pins put the write corner and dout1 where its
-# column wants them.
-foreach {name slot} $slots {
-    lassign $slot column index
+# slot wants them.
+foreach {name slot} $macro_slots {
+    lassign $slot column index read_side corner
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "no macro $name" }
     if {$column eq "R"} {
@@ -176,31 +163,32 @@ foreach {name slot} $slots {
         set x $x_upright
         set y [lindex $upright_rows $index]
     }
+    set wanted [list [expr {$column eq "R" ? "rotated" : "upright"}] $read_side $corner]
     set chosen ""
     foreach orient {R0 MX MY R180 R90 R270 MXR90 MYR90} {
         $inst setOrient $orient
         $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-        if {[list [stance $inst] [read_edge $inst] [write_corner $inst]] eq [dict get $wanted $column]} {
+        if {[list [stance $inst] [read_edge $inst] [write_corner $inst]] eq $wanted} {
             set chosen $orient
             break
         }
     }
-    if {$chosen eq ""} { error "no orientation of $name fits column $column" }
+    if {$chosen eq ""} { error "no orientation of $name fits slot $column$index" }
     $inst setPlacementStatus FIRM
 }
 
 # Orientation check
 # Each macro is read back from the database: its stance, write corner and dout1 edge.
 set faults 0
-foreach {name slot} $slots {
-    lassign $slot column index
+foreach {name slot} $macro_slots {
+    lassign $slot column index read_side corner
     set inst [$block findInst $name]
     set box [$inst getBBox]
     lassign [pin_centre $inst clk0] clock_x clock_y
     lassign [pin_centre $inst {dout1[0]}] first_x first_y
     lassign [pin_centre $inst {dout1[31]}] last_x last_y
     set found [list [stance $inst] [read_edge $inst] [write_corner $inst]]
-    set ok [expr {$found eq [dict get $wanted $column]}]
+    set ok [expr {$found eq [list [expr {$column eq "R" ? "rotated" : "upright"}] $read_side $corner]}]
     if {!$ok} { incr faults }
     puts [format "floorplan: %-23s %s%d %-5s at (%.2f, %.2f) %s, write corner %s, clk0 at (%.2f, %.2f), dout1 on the %s edge from (%.2f, %.2f) to (%.2f, %.2f)  %s" \
         $name $column $index [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
@@ -210,14 +198,13 @@ foreach {name slot} $slots {
 if {$faults} { error "$faults macros with the wrong orientation" }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Gaps of column U and strip E
+# Gaps of column U
 # The gaps between the flat macros are 18 um and carry the write and read wires of the macros on
-# either side, so rows that cross column U there are cut back to strip B. Strip E keeps no rows
-# and carries the flat macros' read chain, read addresses and the trigger outputs north and south
-# to their pins. Rows over column R's ends are cut back too, since the thin strip there leaves
-# pdngen a met4 channel it cannot repair. The exception is the first row above each flat macro. dout1 spreads over 387 um of
-# the macro's top edge and may drive only 27.6 fF, so its read-data registers sit in that row, whose
-# rails reach the grid in strips B and E.
+# either side, so rows that cross column U there are cut back to strip B. Rows over column R's ends
+# are cut back too, since the thin strip there leaves pdngen a met4 channel it cannot repair. The
+# exception is the first row above each flat macro. dout1 spreads over 387 um of the macro's top
+# edge and may drive only 27.6 fF, so its read-data registers sit in that row, whose rails reach the
+# grid through the met4 straps in the gap.
 set upright_x0 [ord::microns_to_dbu [expr {$x_upright - $macro_halo}]]
 set upright_x1 [ord::microns_to_dbu [expr {$x_upright + $macro_long + $macro_halo}]]
 set site_dbu [ord::microns_to_dbu $site_width]
@@ -277,11 +264,11 @@ foreach row [$block getRows] {
     }
     incr split
 }
-puts "floorplan: $split rows cut back from the gaps of column U, [llength $read_rows] kept for read-data registers, $east_rows removed from strip E"
+puts "floorplan: $split rows cut back from the gaps of column U, [llength $read_rows] kept for read-data registers, $east_rows removed east of it"
 
 # Pins by interface
-# Each channel's 64 sample bits and valid enter the west edge at the height of its banks, in bit
-# order, and clk and rst_n at mid-height.
+# Each channel's 64 sample bits and valid enter the west edge in bit order, within the quarter of
+# its height nearest the banks it writes, and clk and rst_n at mid-height.
 proc ports {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -299,8 +286,9 @@ for {set channel 0} {$channel < 4} {incr channel} {
     set names {}
     for {set bit 0} {$bit < 64} {incr bit} { lappend names "smp_data\[[expr {64 * $channel + $bit}]\]" }
     lappend names "smp_valid\[$channel\]"
-    set low [expr {$core_y0 + $channel * $quarter + 20}]
-    set high [expr {$core_y0 + ($channel + 1) * $quarter - 20}]
+    set place [lindex $channel_quarters $channel]
+    set low [expr {$core_y0 + $place * $quarter + 20}]
+    set high [expr {$core_y0 + ($place + 1) * $quarter - 20}]
     set_io_pin_constraint -pin_names $names -region left:[span $low $high] -group -order
 }
 set middle_y [expr {($core_y0 + $core_y1) / 2}]
@@ -308,7 +296,7 @@ set_io_pin_constraint -pin_names {clk rst_n} -region left:[span [expr {$middle_y
 
 # The trigger outputs pass round the ends of column U, whose gaps are full with the macros' own
 # wires. The flag and count leave near the south end of the east edge and the time near the north
-# end, and strip E takes them the rest of the way.
+# end, and the die margin east of the column takes them the rest of the way.
 set upright_low [lindex $upright_rows 0]
 set upright_high [expr {[lindex $upright_rows end] + $macro_short}]
 set_io_pin_constraint -pin_names [ports {trig_flag trig_count*}] -region right:[span 2.0 [expr {$upright_low + 300.0}]]
@@ -316,10 +304,11 @@ set_io_pin_constraint -pin_names [ports {trig_time*}] -region right:[span [expr 
 
 # Readout on the north edge above strip B. Control and test on the south edge below strip A, where
 # the register slices are.
-set strip_b_middle [expr {($x_rotated + $macro_short + $x_upright) / 2}]
-set_io_pin_constraint -pin_names [ports {rd_*}] -region top:[span [expr {$strip_b_middle - 150}] [expr {$strip_b_middle + 150}]]
+set strip_b_low [expr {$x_rotated + $macro_short + 2}]
+set strip_b_high [expr {$x_upright - 2}]
+set_io_pin_constraint -pin_names [ports {rd_*}] -region top:[span $strip_b_low $strip_b_high]
 set_io_pin_constraint -pin_names [ports {s_axi_* axi_aclk axi_aresetn scan_* test_mode}] \
-    -region bottom:[span [expr {$core_x0 + 5}] [expr {$x_rotated + 60}]]
+    -region bottom:[span [expr {$core_x0 + 5}] [expr {$x_rotated - 5}]]
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 1 -min_distance_in_tracks
 
 # Taps

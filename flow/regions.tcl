@@ -1,7 +1,8 @@
 # Unit regions
 # Without regions the placer spread units across column R, and the nets inside them then had to pass
 # through its two gaps (run 9: 461 nets across column R, most of them inside one unit). Each unit is
-# now held to one side: the trigger path in strip A, the acquisition and the readout in strip B.
+# now held to one side: the trigger path and channel 0's acquisition in strip A, the other
+# acquisition units and the readout in strip B.
 # Column R's gaps keep their rows for repair buffers but get no unit, so they stay free for the nets
 # that cross the column.
 proc microns {value} { return [ord::microns_to_dbu $value] }
@@ -20,17 +21,59 @@ proc unit_region {name x0 y0 x1 y1} {
 unit_region trigger [microns $core_x0] [microns $core_y0] [microns [expr {$x_rotated - $macro_halo}]] [microns $core_y1]
 unit_region acquisition [microns [expr {$x_rotated + $macro_short + $macro_halo}]] [microns $core_y0] \
     [microns [expr {$x_upright - $macro_halo}]] [microns $core_y1]
+
 # Members by hierarchy
-# Cells of the top level and of the small synchronizers follow the cells that they connect to.
+# The first pattern that matches a cell decides. Cells of the top level and of the small
+# synchronizers follow the cells that they connect to.
 set unit_patterns {
-    free        {u_bank0_peak/* u_bank1_sample/* u_bank2_sample/* u_bank2_peak/* u_bank3_peak/*}
+    trigger     {u_channel0/u_acquisition/*}
     acquisition {u_channel*/u_acquisition/* u_readout/*}
-    trigger     {u_channel* u_sequencer/* u_interpolator/* u_axi_slave/* u_regbus/* u_bank0_sample/* u_bank1_peak/* u_bank3_sample/*}
+    trigger     {u_channel* u_sequencer/* u_interpolator/* u_axi_slave/* u_regbus/*}
 }
+
+# Bank cells
+# Read-port cells of column R join the strip that faces the macro's dout1, and those of column U are
+# laid out in the read row below. Ties stay beside the pins where they were placed, and the write
+# enable's inverter follows the acquisition unit that drives it.
+proc bank_cell_role {inst write_nets} {
+    global tie_cell
+    if {[[$inst getMaster] getName] eq [lindex $tie_cell 0]} { return tie }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $write_nets [$net getName]]} { return write }
+    }
+    return read
+}
+
 set member [dict create]
 set open_cells {}
+dict for {macro_name slot} $macro_slots {
+    lassign $slot column index read_side
+    set macro [$block findInst $macro_name]
+    set write_nets [dict create]
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] ne "NULL" && [regexp {^(csb0|web0|wmask0|addr0|din0)} [[$iterm getMTerm] getName]]} {
+            dict set write_nets [[$iterm getNet] getName] 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {$inst eq $macro || ![string match [file dirname $macro_name]/* [$inst getName]]} continue
+        switch [bank_cell_role $inst $write_nets] {
+            tie { dict set member [$inst getName] free }
+            write { lappend open_cells $inst }
+            read {
+                if {$column eq "U"} {
+                    dict set member [$inst getName] read_row
+                } else {
+                    dict set member [$inst getName] [expr {$read_side eq "west" ? "trigger" : "acquisition"}]
+                }
+            }
+        }
+    }
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} continue
+    if {[dict exists $member [$inst getName]] || [string match u_bank* [$inst getName]]} continue
     set found ""
     foreach {name patterns} $unit_patterns {
         foreach pattern $patterns {
@@ -50,7 +93,7 @@ for {set pass 0} {$pass < 4 && [llength $open_cells]} {incr pass} {
             if {[llength [$net getITerms]] > 64} continue
             foreach other [$net getITerms] {
                 set neighbour [[$other getInst] getName]
-                if {[dict exists $member $neighbour] && [dict get $member $neighbour] ne "free"} {
+                if {[dict exists $member $neighbour] && [dict get $member $neighbour] ni {free read_row}} {
                     dict incr votes [dict get $member $neighbour]
                 }
             }
@@ -64,7 +107,7 @@ foreach inst $open_cells { dict set member [$inst getName] trigger }
 
 set cell_area [dict create]
 dict for {name region} $member {
-    if {$region eq "free"} continue
+    if {$region in {free read_row}} continue
     set inst [$block findInst $name]
     [lindex [dict get $unit_regions $region] 1] addInst $inst
     set master [$inst getMaster]
@@ -84,8 +127,10 @@ dict for {name pair} $unit_regions {
 # registers and chain gates are laid out here along the row above it, each bit beside its dout1
 # pin, and held in place during global placement.
 set read_cells 0
-foreach name {u_bank0_peak u_bank1_sample u_bank2_sample u_bank2_peak u_bank3_peak} {
-    set macro [$block findInst $name/u_macro]
+dict for {macro_name slot} $macro_slots {
+    if {[lindex $slot 0] ne "U"} continue
+    set name [file dirname $macro_name]
+    set macro [$block findInst $macro_name]
     set row_y ""
     foreach candidate $read_rows {
         if {$candidate >= [[$macro getBBox] yMax] && ($row_y eq "" || $candidate < $row_y)} { set row_y $candidate }
@@ -93,7 +138,8 @@ foreach name {u_bank0_peak u_bank1_sample u_bank2_sample u_bank2_peak u_bank3_pe
     if {$row_y eq ""} { error "no read row above $name" }
     set keyed {}
     foreach inst [$block getInsts] {
-        if {![string match $name/* [$inst getName]] || $inst eq $macro} continue
+        if {$inst eq $macro || ![string match $name/* [$inst getName]]} continue
+        if {![dict exists $member [$inst getName]] || [dict get $member [$inst getName]] ne "read_row"} continue
         set key ""
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -143,24 +143,43 @@ set horizontal_pin_layer met3
 set vertical_pin_layer met2
 
 # Floorplan
-# From the west: strip A for the trigger path, the rotated macro column, strip B for the acquisition
-# units, the upright macro column and strip E for the upright column's read data. A, B and E share
-# the width that the two columns leave; the budget for the split is in the specification.
+# From the west: strip A for the trigger path, the rotated macro column R, strip B for the
+# acquisition units and the readout, and the flat macro column U against the east edge of the core.
+# A and B share the width that the two columns leave; the budget for the split is in the specification.
 set starting_utilization 0.46
 set aspect_ratio 1.6
 set die_margin 25.0
 set macro_halo 4.0
 set tap_distance 14
-set west_strip 166.0
-set east_strip 24.0
+set west_strip 196.0
+set east_strip 0.0
 set top_edge_pitch 6.9
 set top_edge_offset 0.8
 
+# Banks by slot, south to north, with the edge that carries dout1 and the corner of the write port
+# Channel 0 has both banks in column R, written from strip A, so its acquisition unit stays beside its
+# trigger path and its stage-7 word never crosses the column. Its two write corners face each other
+# across the upper gap. Every other bank is written from strip B, and the three stage-7 words that
+# cross column R are spread over its south end, its lower gap and its upper gap.
+set macro_slots {
+    u_bank1_sample/u_macro {R 0 west {south east}}
+    u_bank0_sample/u_macro {R 1 east {north west}}
+    u_bank0_peak/u_macro   {R 2 east {south west}}
+    u_bank1_peak/u_macro   {U 0 north {south west}}
+    u_bank2_sample/u_macro {U 1 north {south west}}
+    u_bank2_peak/u_macro   {U 2 north {south west}}
+    u_bank3_sample/u_macro {U 3 north {south west}}
+    u_bank3_peak/u_macro   {U 4 north {south west}}
+}
+
+# Quarter of the west edge, counted from the south, that takes each channel's sample pins (channel 0 first)
+set channel_quarters {2 0 1 3}
+
 # Placement
-# Rows cover 0.53 mm2, so the cells with taps and buffers fill about 70% of them on average. A lower
-# target left global placement stuck at an overflow of 0.28 (runs 7 and 8), and legalization then
-# moved cells by up to 590 um (run 7).
-set place_density 0.76
+# With strip E gone the rows cover about 0.58 mm2, and the regions hold 59% (A) and 54% (B) of
+# synthesized cells. The target leaves repair and the tree about ten points before the 0.76 at which
+# run 16's legalization moved cells by up to 796 um.
+set place_density 0.68
 
 # Setup margins by stage
 # Placement, the clock tree and global routing each repair setup to their own margin, and the routed

@@ -495,9 +495,9 @@ module tae
   );
 
   // banks: index 2c holds channel c's samples, 2c+1 its peaks
-  // Read words pass through two OR chains in the order the banks stand in their macro columns:
-  // 0, 3, 6 in the rotated column and 1, 2, 4, 5, 7 in the flat one.
-  assign bank_read_word = read_chain[6] | read_chain[7];
+  // Read words pass through three OR chains, one for each side that read registers stand on: banks 0
+  // and 1 east of the rotated column, bank 2 west of it, and banks 3 to 7 up the flat column.
+  assign bank_read_word = read_chain[1] | read_chain[2] | read_chain[7];
 
   tae_sram u_bank0_sample (
     .write_clk(clk),
@@ -525,7 +525,7 @@ module tae
     .read_capture(bank_read_capture[1]),
     .test_mode(test_mode),
     .read_select(bank_read_select[1]),
-    .read_chain_in(32'd0),
+    .read_chain_in(read_chain[0]),
     .read_chain_out(read_chain[1])
   );
 
@@ -540,7 +540,7 @@ module tae
     .read_capture(bank_read_capture[2]),
     .test_mode(test_mode),
     .read_select(bank_read_select[2]),
-    .read_chain_in(read_chain[1]),
+    .read_chain_in(32'd0),
     .read_chain_out(read_chain[2])
   );
 
@@ -555,7 +555,7 @@ module tae
     .read_capture(bank_read_capture[3]),
     .test_mode(test_mode),
     .read_select(bank_read_select[3]),
-    .read_chain_in(read_chain[0]),
+    .read_chain_in(32'd0),
     .read_chain_out(read_chain[3])
   );
 
@@ -570,7 +570,7 @@ module tae
     .read_capture(bank_read_capture[4]),
     .test_mode(test_mode),
     .read_select(bank_read_select[4]),
-    .read_chain_in(read_chain[2]),
+    .read_chain_in(read_chain[3]),
     .read_chain_out(read_chain[4])
   );
 
@@ -600,7 +600,7 @@ module tae
     .read_capture(bank_read_capture[6]),
     .test_mode(test_mode),
     .read_select(bank_read_select[6]),
-    .read_chain_in(read_chain[3]),
+    .read_chain_in(read_chain[5]),
     .read_chain_out(read_chain[6])
   );
 
@@ -615,7 +615,7 @@ module tae
     .read_capture(bank_read_capture[7]),
     .test_mode(test_mode),
     .read_select(bank_read_select[7]),
-    .read_chain_in(read_chain[5]),
+    .read_chain_in(read_chain[6]),
     .read_chain_out(read_chain[7])
   );
 

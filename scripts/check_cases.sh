@@ -32,6 +32,7 @@ expect check_flow macro_legal CHECK_MUTATE=$cases/macro_overlap.tcl
 expect check_flow supply_pins CHECK_MUTATE=$cases/supply_unconnected.tcl
 expect check_floorplan utilization CHECK_AREA=$cases/synth_area_missing.rpt
 expect check_floorplan aspect CHECK_MUTATE=$cases/core_squat.tcl
+expect check_floorplan aspect CHECK_MUTATE=$cases/die_squat.tcl
 expect check_floorplan macro_slot CHECK_MUTATE=$cases/macro_rotated.tcl
 expect check_floorplan keepout CHECK_MUTATE=$cases/keepout_cell.tcl
 expect check_floorplan pin_sides CHECK_MUTATE=$cases/pin_wrong_side.tcl

@@ -61,9 +61,13 @@ set item aspect
 set item_start $failures
 set text [format "core %.2f x %.2f um, height over width %.3f" $core_width $core_height $aspect]
 if {abs($aspect - 1.6) > 0.01} { fail $text } else { pass $text }
+set die [$block getDieArea]
+set die_aspect [expr {double([$die dy]) / [$die dx]}]
+set text [format "die %.2f x %.2f um, height over width %.3f" [um [$die dx]] [um [$die dy]] $die_aspect]
+if {abs($die_aspect - 1.6) > 0.01} { fail $text } else { pass $text }
 
-# Macros: eight SRAMs, three rotated in the west column and five flat in the east column, each with
-# its read data on the side the floorplan gives it, fixed, inside the core and apart
+# Macros: eight SRAMs, three rotated in the west column and five flat in the east column, each in
+# its slot's column with its read data on the slot's side, fixed, inside the core and apart
 set item macro_slot
 set item_start $failures
 proc read_edge {inst} {
@@ -82,14 +86,32 @@ proc read_edge {inst} {
     }
     return [expr {[dict size $edges] == 1 ? [dict keys $edges] : "none"}]
 }
-if {[llength $macros] != 8} { fail "[llength $macros] macros, not 8" }
+# Each bank's slot and read side come from the flow's settings.
+set channel [open $::env(FLOW_DIR)/settings.tcl]
+set settings [read $channel]
+close $channel
+set start [string first "set macro_slots \{" $settings]
+set macro_slots {}
+if {$start < 0} {
+    fail "no macro_slots in the flow settings"
+} else {
+    set end [string first \n $settings $start]
+    while {$end > 0 && ![info complete [string range $settings $start $end]]} { set end [string first \n $settings [expr {$end + 1}]] }
+    set macro_slots [lindex [string range $settings $start $end] 2]
+}
+if {[llength $macros] != 8 || [dict size $macro_slots] != 8} { fail "[llength $macros] macros and [dict size $macro_slots] slots, not 8" }
 set columns [dict create rotated {} upright {}]
 foreach inst $macros {
     set name [$inst getName]
     set box [$inst getBBox]
     set stance [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90} ? "rotated" : "upright"}]
     dict lappend columns $stance [$box xMin]
-    set wanted [expr {$stance eq "rotated" ? "west" : "north"}]
+    if {![dict exists $macro_slots $name]} {
+        fail "$name has no slot in the flow settings"
+        continue
+    }
+    lassign [dict get $macro_slots $name] column index wanted
+    if {$stance ne [expr {$column eq "R" ? "rotated" : "upright"}]} { fail "$name ([$inst getOrient]) is $stance, but its slot is in column $column" }
     if {[read_edge $inst] ne $wanted} { fail "$name ([$inst getOrient]) has dout1 on the [read_edge $inst] edge, not $wanted" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is [$inst getPlacementStatus], not fixed" }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -187,9 +209,6 @@ foreach net [$block getNets] {
         }
     }
 }
-set channel [open $::env(FLOW_DIR)/settings.tcl]
-set settings [read $channel]
-close $channel
 foreach {variable wanted} {signal_layers met1-met4 clock_layers met3-met4} {
     if {![regexp "set $variable (\\S+)" $settings -> value]} {
         fail "no $variable in the flow settings"
