@@ -10,10 +10,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 
-proc overflow_markers {} {
-    global out
+proc overflow_markers {path} {
     set markers 0
-    foreach path [glob -nocomplain $out/reports/6_congestion*.rpt] {
+    if {[file exists $path]} {
         set channel [open $path]
         foreach line [split [read $channel] \n] {
             if {[string match "violation type:*" $line]} { incr markers }
@@ -24,36 +23,62 @@ proc overflow_markers {} {
 }
 
 # Route
-# 475 nets cross column R (the stage-7 words, the trigger outputs, the acquisition controls, column
-# R's read chain) through 317 tracks in its gaps and ends, so the route overflows (run 16). With route_overflow set to "record" the stage counts the markers and goes
-# on, so that every later stage and sign-off see the block; with "stop" it fails here.
+# The block still overflows (run 18: a total of 83,343 with 10 extra iterations). With route_overflow
+# set to "record" the stage counts the markers and goes on, so that every later stage and sign-off
+# see the block; with "stop" it fails here.
 file delete {*}[glob -nocomplain $out/reports/6_congestion*.rpt]
+set congestion_report $out/reports/6_congestion.rpt
 if {$route_overflow eq "record"} {
     global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
-        -congestion_report_file $out/reports/6_congestion.rpt
-    puts "groute: [overflow_markers] overflow markers recorded in reports/6_congestion.rpt"
-} elseif {[catch {global_route -verbose -congestion_report_file $out/reports/6_congestion.rpt} message]} {
+        -congestion_report_file $congestion_report
+    puts "groute: [overflow_markers $congestion_report] overflow markers recorded in reports/6_congestion.rpt"
+} elseif {[catch {global_route -verbose -congestion_report_file $congestion_report} message]} {
     set channel [open $out/reports/6_groute.rpt w]
-    puts $channel "overflow_markers [overflow_markers]"
+    puts $channel "overflow_markers [overflow_markers $congestion_report]"
     close $channel
-    error "global route overflow: [overflow_markers] markers in reports/6_congestion.rpt ($message)"
+    error "global route overflow: [overflow_markers $congestion_report] markers in reports/6_congestion.rpt ($message)"
 }
 estimate_parasitics -global_routing
 write_stage_report $out/reports/6_groute_before_repair.rpt
 
 # Repair on the routing estimate
 set_dont_use [concat $dont_use_cells $clock_buffer_cells $clock_inverter_cells]
-global_route -start_incremental
-repair_electrical
-repair_timing -setup -setup_margin [dict get $setup_margins groute]
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $legalize_displacement
-check_placement
-global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
+if {[overflow_markers $congestion_report] == 0} {
+    global_route -start_incremental
+    repair_electrical
+    repair_timing -setup -setup_margin [dict get $setup_margins groute]
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement -max_displacement $legalize_displacement
+    check_placement
+    set congestion_report $out/reports/6_congestion_repair.rpt
+    global_route -end_incremental -congestion_report_file $congestion_report
+} else {
+    # Rerouting each repaired net through an overflowing grid had not finished the first repair pass
+    # after 30 minutes (runs 16 and 18), and that estimate charges nets for detours over the macros.
+    # An overflowing block is repaired on the placement estimate instead and then routed again.
+    estimate_parasitics -placement
+    repair_electrical
+    repair_timing -setup -setup_margin [dict get $setup_margins groute]
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement -max_displacement $legalize_displacement
+    check_placement
+    set congestion_report $out/reports/6_congestion_repair.rpt
+    global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
+        -congestion_report_file $congestion_report
+    puts "groute: [overflow_markers $congestion_report] overflow markers after repair"
+}
 
 # Antennas
 # The margin covers wires that the detailed router makes longer than their guides.
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+if {[overflow_markers $congestion_report] == 0} {
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+} else {
+    # On the overflowing block the diodes for the SRAM pins found no row beside their pins, and the
+    # legalizer stopped the stage (DPL-0036 on 145 diodes, run 18). Jumpers alone fixed none of the
+    # 1,453 violations and left no routes for the reports. So the overflowing block is not repaired
+    # here, and the nets over the ratio are reported below and judged at sign-off.
+    puts "groute: antenna repair left out on an overflowing route"
+}
 check_placement
 check_antennas -report_file $out/reports/6_antenna.rpt
 
@@ -65,7 +90,7 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $out/reports/6_groute_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/6_groute_electrical.rpt
 report_design_area
-write_stage_report $out/reports/6_groute.rpt [list "overflow_markers [overflow_markers]"]
+write_stage_report $out/reports/6_groute.rpt [list "overflow_markers [overflow_markers $congestion_report]"]
 
 global_connect
 write_db $out/6_groute.odb

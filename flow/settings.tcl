@@ -223,9 +223,13 @@ set legalize_displacement {1500 300}
 # Routing
 set layer_adjustments {met1 0.4 met2 0.2 met3 0.2 met4 0.2}
 set route_overflow record
-set congestion_iterations 30
-# Detailed routing stops after this many iterations, so that a congested route still ends in hours.
-set droute_iterations 20
+# Ten extra iterations left less overflow than thirty on run 18's tree (83,290 against 108,679):
+# on a block that cannot be routed clean, further rip-up and reroute only spreads the detours.
+set congestion_iterations 10
+# Detailed routing stops after this many iterations, so that a congested block still reaches
+# sign-off in hours (each iteration took about an hour at run 16's congestion). Raise it once
+# global routing is clean.
+set droute_iterations 3
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set antenna_iterations 5
