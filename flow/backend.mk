@@ -50,7 +50,8 @@ views: $(foreach view,$(VIEWS),$(BUILD)/views/tae_$(view).lib)
 $(foreach view,$(VIEWS),$(eval $(BUILD)/views/tae_$(view).lib: export VIEW_MODE := $(word 1,$(subst _, ,$(view)))))
 $(foreach view,$(VIEWS),$(eval $(BUILD)/views/tae_$(view).lib: export VIEW_CORNER := $(word 2,$(subst _, ,$(view)))))
 
-$(BUILD)/views/tae_shift_%.lib: $(BUILD)/views/tae_func_%.lib
+# An explicit rule, because a pattern rule without a recipe adds no prerequisite.
+$(foreach corner,ss ff,$(eval $(BUILD)/views/tae_shift_$(corner).lib: $(BUILD)/views/tae_func_$(corner).lib))
 
 $(BUILD)/views/tae_%.lib: $(call stamp,$(FLOW_DIR)/views.tcl $(BUILD)/final/tae.odb constraints/tae_shift.sdc) $(COMMON)
 	$(call run_openroad,9_views_$*,views)
