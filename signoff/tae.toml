@@ -17,6 +17,8 @@ sdc = ["constraints/tae_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# The flow's run-time copy of the LEF, which gives each input pin the gate area that the kit's lacks
+lef = "build/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
