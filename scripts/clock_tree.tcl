@@ -1,5 +1,5 @@
 # core_clk insertion delay and skew at ss over every register and macro clock pin of the built tree
-# usage: CHECK_ODB=build/backend/5_cts.odb [CHECK_SPEF=file | CHECK_PARASITICS=placement|global_routing] \
+# usage: CHECK_ODB=build/flow/5_cts.odb [CHECK_SPEF=file | CHECK_PARASITICS=placement|global_routing] \
 #        openroad -exit -no_init -threads 2 scripts/clock_tree.tcl
 
 set insertion_limit 3.5
@@ -19,7 +19,7 @@ proc input {name default} {
 set kit $::env(FLOW_HOME)/platforms/sky130hd
 set platform [input PLATFORM_DIR build/platform]
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
-set odb [input CHECK_ODB build/backend/5_cts.odb]
+set odb [input CHECK_ODB build/flow/5_cts.odb]
 set sdc [input CHECK_SDC constraints/tae_func.sdc]
 set spef [input CHECK_SPEF ""]
 set views [list $kit/lef/sky130_fd_sc_hd.tlef $kit/lef/sky130_fd_sc_hd_merged.lef $platform/$sram.lef \

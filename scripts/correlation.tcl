@@ -1,5 +1,5 @@
 # Per-layer wire R and C of the flow's estimate against OpenRCX on the routed block
-# usage: CHECK_ODB=build/backend/7_droute.odb [CHECK_RC=file] [CHECK_RCX_RULES=file] \
+# usage: CHECK_ODB=build/flow/7_droute.odb [CHECK_RC=file] [CHECK_RCX_RULES=file] \
 #        openroad -exit -no_init -threads 2 scripts/correlation.tcl
 
 set tolerance 0.10
@@ -19,7 +19,7 @@ proc input {name default} {
 # Views
 set kit $::env(FLOW_HOME)/platforms/sky130hd
 set platform [input PLATFORM_DIR build/platform]
-set odb [input CHECK_ODB build/backend/7_droute.odb]
+set odb [input CHECK_ODB build/flow/7_droute.odb]
 set rc [input CHECK_RC $platform/rc.tcl]
 # OpenRCX extracts with the kit's max rules, the ones the slow corner is signed off with and the ones
 # the flow's layer RC was taken from.

@@ -1,6 +1,6 @@
 # Routed setup slack of the worst endpoints against each stage's estimate less its margin
-# usage: CHECK_ODB=build/backend/7_droute.odb [CHECK_SPEF=file] openroad -exit -no_init -threads 2 scripts/stage_margins.tcl
-# The stage databases default to build/flow/4_place.odb, build/backend/5_cts.odb and build/backend/6_groute.odb
+# usage: CHECK_ODB=build/flow/7_droute.odb [CHECK_SPEF=file] openroad -exit -no_init -threads 2 scripts/stage_margins.tcl
+# The stage databases default to build/flow/4_place.odb, 5_cts.odb and 6_groute.odb
 # (CHECK_PLACE_ODB, CHECK_CTS_ODB, CHECK_GROUTE_ODB).
 
 set endpoint_count 200
@@ -83,8 +83,8 @@ foreach name {place cts groute} {
 }
 set databases [dict create \
     place [input CHECK_PLACE_ODB build/flow/4_place.odb] \
-    cts [input CHECK_CTS_ODB build/backend/5_cts.odb] \
-    groute [input CHECK_GROUTE_ODB build/backend/6_groute.odb]]
+    cts [input CHECK_CTS_ODB build/flow/5_cts.odb] \
+    groute [input CHECK_GROUTE_ODB build/flow/6_groute.odb]]
 dict for {name path} $databases {
     if {![file readable $path]} { stop "missing the $name database $path" }
 }
@@ -93,7 +93,7 @@ dict for {name path} $databases {
 # Without a SPEF, OpenRCX extracts with the kit's max rules, as sign-off does at ss, and the cut
 # layers get the via resistance of the flow's own RC file. The timer reads the extraction back
 # from a SPEF.
-set odb [input CHECK_ODB build/backend/7_droute.odb]
+set odb [input CHECK_ODB build/flow/7_droute.odb]
 set spef [input CHECK_SPEF ""]
 load $odb routed
 if {$spef ne ""} {
