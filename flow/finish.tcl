@@ -17,11 +17,22 @@ write_verilog -remove_cells [concat $fill_cells $decap_cells $tap_cell] $out/fin
 write_sdc -no_timestamp $out/final/tae_func.sdc
 
 # Extraction
-define_process_corner -ext_model_index 0 max
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/final/tae.spef
-read_spef -corner ss $out/final/tae.spef
-read_spef -corner ff $out/final/tae.spef
+# Each corner gets the kit's rules for its RC, max at ss and min at ff, as in sign-off. Neither the
+# rules nor the technology LEF give vias a resistance, so the cut layers take the flow's own.
+set channel [open $platform/rc.tcl]
+set text [read $channel]
+close $channel
+foreach {line cut kohm} [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+    [[ord::get_db_tech] findLayer $cut] setResistance [expr {1000.0 * $kohm}]
+}
+define_process_corner -ext_model_index 0 X
+foreach {corner rc} {ss max ff min} {
+    extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    write_spef $out/final/tae_$corner.spef
+}
+foreach corner {ss ff} {
+    read_spef -corner $corner $out/final/tae_$corner.spef
+}
 
 # Reports
 report_checks -path_delay max -group_path_count 30 -format end > $out/reports/8_final_ends.rpt
