@@ -18,11 +18,19 @@ read_db $out/final/tae.odb
 source $platform/rc.tcl
 
 # Parasitics
-# The functional session of each corner extracts them, and the shift session reads its SPEF.
+# The functional session of each corner extracts them, and the shift session reads its SPEF. The
+# kit's max rules serve ss and its min rules ff, as in sign-off, and the cut layers take the flow's
+# via resistance, which neither the rules nor the technology LEF give.
 set spef $views/tae_$corner.spef
 if {$mode eq "func"} {
+    set channel [open $platform/rc.tcl]
+    set text [read $channel]
+    close $channel
+    foreach {line cut kohm} [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+        [[ord::get_db_tech] findLayer $cut] setResistance [expr {1000.0 * $kohm}]
+    }
     define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    extract_parasitics -ext_model_file $pdk/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss max ff min} $corner].calibre
     write_spef $spef
 }
 
