@@ -8,6 +8,19 @@ set_propagated_clock [all_clocks]
 check_placement
 global_connect
 
+# Nets named like an instance
+# The tree's delay cells and their nets are inserted under one base name, and a few nets came out with
+# the name of another delay cell. Verilog readers refuse such a netlist and the SPEF reader loses the
+# net's parasitics, so those nets take a suffix here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] eq "NULL"} continue
+    $net rename [$net getName]_net
+    incr renamed
+}
+puts "finish: $renamed nets renamed"
+
 # Database, DEF for streaming, netlist and constraints
 # The database and DEF are written before extraction, which drops the router's patches.
 file mkdir $out/final
