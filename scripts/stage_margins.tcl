@@ -163,6 +163,7 @@ dict for {name path} $databases {
     foreach {line endpoint slack} [regexp -all -inline -line {^SLACK (\S+) (\S+)$} $text] {
         dict set results $name $endpoint $slack
     }
+    if {![dict exists $results $name]} { lappend faults "$name: the session gave no slack, see $log" }
 }
 
 # Comparison
