@@ -226,10 +226,10 @@ set route_overflow record
 # Ten extra iterations left less overflow than thirty on run 18's tree (83,290 against 108,679):
 # on a block that cannot be routed clean, further rip-up and reroute only spreads the detours.
 set congestion_iterations 10
-# Detailed routing stops after this many iterations, so that a congested block still reaches
-# sign-off in hours (each iteration took about an hour at run 16's congestion). Raise it once
-# global routing is clean.
-set droute_iterations 3
+# Detailed routing stops after this many iterations (it runs iterations 0 to N), so that a congested
+# block still reaches sign-off in hours: iteration 0 took 38 minutes on 12 threads at run 18's
+# congestion and left 950,000 violations. Raise it once global routing is clean.
+set droute_iterations 1
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set antenna_iterations 5

@@ -24,6 +24,8 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 14   one region per read row     global placement    --        --        --     diverged    --   46.0%          07
 15   stage 7 crossing, chain     placement           -7.66     -3780     --     --          --   46.0%          07
 16   read rows laid by script    global route        -9.37     -293.2    -1.43  122,030     --   46.0%          07
+17   channel 0 in R south        placement           --        --        --     --          --   46.0%          08
+18   channel 0 in R north        detailed route      see 08    see 08    see 08 83,343      see 08  46.0%       08
 ===  ==========================  ==================  ========  ========  =====  ==========  ===  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
