@@ -596,9 +596,13 @@ module tae_tb;
     end
   endtask
 
+  // The ports are undefined until the first reset, so the readout monitor
+  // starts with it. Gate-level runs begin from random flop states.
+  bit first_reset_seen = 0;
+
   always @(negedge rd_clk) begin
     bit ready;
-    if (model != null) begin
+    if (model != null && first_reset_seen) begin
       if (rd_rst_n !== 1'b1) begin
         rd_reset_edges++;
         if (rd_reset_edges > 1 && rd_valid !== 1'b0) begin
@@ -2788,6 +2792,7 @@ module tae_tb;
     rst_n = 0;
     axi_aresetn = 0;
     rd_rst_n = 0;
+    first_reset_seen = 1;
     #(10.0 * period_ns);
     @(negedge rd_clk);
     #(rd_period_ns / 5.0);
