@@ -154,23 +154,23 @@ specification and the new floorplan alone.
 id     failing case                                    severity  fix                                                covered by
 =====  ==============================================  ========  =================================================  ===============================
 CR-1   the read chain ran from column R's registers    serious   column U has a chain of its own from its first     floorplan budget and global
-       in strip B into column U's read rows, so each             macro to its fifth; the two macros of column R     route (run 17)
-       gap's west end carried a write port, a chain              read into strip B have a second chain and the
+       in strip B into column U's read rows, so each             macro to its fifth; the two macros of column R     route (run 18)
+       gap's west end carried a write port, a chain              read into strip B have a second chain and the      overflows (83,343), open
        and read controls, 77 to 109 wires for about              one read into strip A a third, ORed at the
        50 adjusted tracks                                        readout
-CR-2   the north half of column R (upper gap and       serious   channel 0's banks moved to the two northern        floorplan budget (run 17)
-       north margin, 338 tracks) carried about 306               macros, channel 1's sample bank to the south one,
-       crossings (channels 1 and 3, trig_time, read              so the three crossing words use the south end and
+CR-2   the north half of column R (upper gap and       serious   channel 0's banks moved to the two northern        floorplan budget (run 18)
+       north margin, 338 tracks) carried about 306               macros, channel 1's sample bank to the south one,  380 crossings,
+       crossings (channels 1 and 3, trig_time, read              so the three crossing words use the south end and  56% of tracks
        chain of the north macro), the south half                 both gaps
        about 142
-CR-3   strip B needs about 220 vertical tracks near    serious   the north macros of column R are written from      global route (run 17)
+CR-3   strip B needs about 220 vertical tracks near    serious   the north macros of column R are written from      global route (run 18)
        y 1,600 um against 163 adjusted                           strip A and read into strip B, so channel 1's
                                                                  word and read chain leave that part of strip B;
                                                                  trig_time passes round the north end
-CR-4   column R's write-side ties and enable           minor     ties stay where they were placed, beside their     floorplan log (run 17)
+CR-4   column R's write-side ties and enable           minor     ties stay where they were placed, beside their     floorplan log (run 18)
        inverters went to the strip of the macro's                pins; the enable's inverter follows its driver
        read side, 15 needless crossings
-CR-5   the flat macros' write-side ties were laid      minor     only read-port cells are laid out in the read      floorplan log (run 17)
+CR-5   the flat macros' write-side ties were laid      minor     only read-port cells are laid out in the read      floorplan log (run 18)
        out in the read row, 420 um from their pins               rows
 CR-6   figures in the specification and comments       minor     corrected                                          none needed
        disagreed with the floorplan log (core size,

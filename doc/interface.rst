@@ -272,7 +272,7 @@ The AXI4-Lite slave serves one transfer at a time. It drops ``awready``,
 only after the core is out of reset. A transfer already accepted when
 ``rst_n`` falls, and not yet answered, gets SLVERR, with read data 0, and
 whether it acted on the core before the reset is free. A write needs its address
-and data, in either order or together. Writes must use all four byte lanes:
+and data, in either order or together. Every register is a 32-bit word, and address bits 1 and 0 are ignored. Writes must use all four byte lanes:
 a write with ``wstrb`` other than 0xF changes nothing and gets SLVERR. Every
 other transfer gets OKAY. Reads of an unused address return 0, and writes to
 one or to a read-only register are ignored. When a write and a read are

@@ -234,7 +234,11 @@ height of their banks, and their stage-7 words (64 bits each) cross column R
 in three places: channel 1's at the south end, channel 2's through the lower
 gap and channel 3's through the upper gap. Before this arrangement every
 channel's acquisition sat in strip B, and 475 signals crossed column R
-against 317 horizontal tracks in its gaps and ends (run 16).
+against 317 horizontal tracks in its gaps and ends (run 16). With this
+arrangement and the scan chains stitched by side, 380 cross it (run 18), 56%
+of the tracks in its gaps, ends and die margins. The block still does not
+route, because strips A and B are filled to 67% and 68% of their rows once
+placed and met2 runs at 95%.
 
 Global placement holds each unit to its strip with two regions, one
 rectangle each: strip A for the channels' trigger path, channel 0's

@@ -299,7 +299,7 @@ foreach pass {1 2} {
         if {![dict size $cell_delays]} {
             set before [dict get $ends $name]
             set first [insert_buffer -net $tap_net -load_pins $tap_input -buffer_cell [lindex $clock_delay_cells 0] \
-                -location [list [expr {$x - 6}] $y] -buffer_name ${name}_delay -net_name ${name}_delay]
+                -location [list [expr {$x - 6}] $y] -buffer_name ${name}_delay -net_name ${name}_delay_net]
             incr delay_cells
             set first [sta::sta_to_db_inst $first]
             foreach cell $clock_delay_cells {
@@ -324,7 +324,7 @@ foreach pass {1 2} {
         foreach cell $chosen {
             set tap_net [get_full_name [get_nets -of_objects [get_pins $name/A]]]
             insert_buffer -net $tap_net -load_pins [get_pins $name/A] -buffer_cell $cell \
-                -location [list [expr {$x - 6}] $y] -buffer_name ${name}_delay -net_name ${name}_delay
+                -location [list [expr {$x - 6}] $y] -buffer_name ${name}_delay -net_name ${name}_delay_net
             incr delay_cells
         }
     }
@@ -351,7 +351,7 @@ set axi_cells 0
 set step 0
 while {$gap > 0 && $gap > $step / 2} {
     insert_buffer -net axi_aclk -buffer_cell [lindex $clock_delay_cells end-1] -location [list $x [expr {$y + 6}]] \
-        -buffer_name axi_clk_delay -net_name axi_clk_delay
+        -buffer_name axi_clk_delay -net_name axi_clk_delay_net
     incr axi_cells
     estimate_parasitics -placement
     set next [expr {$core_mean - [mean_clock_arrival axi_clk ss]}]

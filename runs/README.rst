@@ -5,28 +5,28 @@ Each run that decided something has a record beside this table. Figures are
 from the flow's own reports at the slow corner (ss, 1.60 V, 100 C), with the
 placement estimate of the parasitics. DRC is not counted before routing.
 
-===  ==========================  ==================  ========  ========  =====  ==========  ===  =============  ======
-run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   overflow    DRC  util. (start)  record
-===  ==========================  ==================  ========  ========  =====  ==========  ===  =============  ======
-1    two columns, 60 um gap      trial global route  -0.22     -0.69     --     20,000+     --   28.9%          01
-2    two columns, 100 um gap     trial global route  -0.45     -1.99     --     11,816      --   about 26%      02
-3    two columns, 130 um gap     trial global route  -1.20     -13.50    --     438         --   24.3%          03
-4    3 x 3 rotated grid          global placement    --        --        --     73% tiles   --   45.9%          04
-5    grid, lanes outside island  legal placement     --        --        --     --          --   45.9%          05
-6    columns R and U, regions    global placement    --        --        --     diverged    --   45.9%          06
-7    columns, no regions         trial global route  -4.26     -35.6     --     20,000+     --   45.9%          06
-8    columns, read chains        global placement    --        --        --     0.28 final  --   46.0%          06
-9    columns, density 0.76       trial global route  -0.22     -0.52     --     101,934     --   46.0%          06
-10   columns, regions again      global placement    --        --        --     --          --   46.0%          06
-11   columns at 40% (diagnosis)  trial global route  -1.23     -8.79     --     87,029      --   39.9%          06
-12   regions of several boxes    global placement    --        --        --     --          --   46.0%          07
-13   strips A and B as regions   quick global route  --        --        --     63,302      --   46.0%          07
-14   one region per read row     global placement    --        --        --     diverged    --   46.0%          07
-15   stage 7 crossing, chain     placement           -7.66     -3780     --     --          --   46.0%          07
-16   read rows laid by script    global route        -9.37     -293.2    -1.43  122,030     --   46.0%          07
-17   channel 0 in R south        placement           --        --        --     --          --   46.0%          08
-18   channel 0 in R north        detailed route      see 08    see 08    see 08 83,343      see 08  46.0%       08
-===  ==========================  ==================  ========  ========  =====  ==========  ===  =============  ======
+===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
+run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold    overflow    DRC     util. (start)  record
+===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
+1    two columns, 60 um gap      trial global route  -0.22     -0.69     --      20,000+     --      28.9%          01
+2    two columns, 100 um gap     trial global route  -0.45     -1.99     --      11,816      --      about 26%      02
+3    two columns, 130 um gap     trial global route  -1.20     -13.50    --      438         --      24.3%          03
+4    3 x 3 rotated grid          global placement    --        --        --      73% tiles   --      45.9%          04
+5    grid, lanes outside island  legal placement     --        --        --      --          --      45.9%          05
+6    columns R and U, regions    global placement    --        --        --      diverged    --      45.9%          06
+7    columns, no regions         trial global route  -4.26     -35.6     --      20,000+     --      45.9%          06
+8    columns, read chains        global placement    --        --        --      0.28 final  --      46.0%          06
+9    columns, density 0.76       trial global route  -0.22     -0.52     --      101,934     --      46.0%          06
+10   columns, regions again      global placement    --        --        --      --          --      46.0%          06
+11   columns at 40% (diagnosis)  trial global route  -1.23     -8.79     --      87,029      --      39.9%          06
+12   regions of several boxes    global placement    --        --        --      --          --      46.0%          07
+13   strips A and B as regions   quick global route  --        --        --      63,302      --      46.0%          07
+14   one region per read row     global placement    --        --        --      diverged    --      46.0%          07
+15   stage 7 crossing, chain     placement           -7.66     -3780     --      --          --      46.0%          07
+16   read rows laid by script    global route        -9.37     -293.2    -1.43   122,030     --      46.0%          07
+17   channel 0 in R south        placement           --        --        --      --          --      46.0%          08
+18   channel 0 in R north        sign-off            -8.26     -714.6    -0.088  83,343      87,658  46.0%          08
+===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
 the share of tiles that global placement reported over capacity, for run 8
@@ -41,4 +41,6 @@ global placement (no repair, 10 extra iterations). Run 16's slack and hold
 are the global-route estimate after the clock tree, before repair at that
 stage; after the tree alone they were -1.15 ns (ss) and +0.10 ns (ss), -0.004
 ns (ff). Its quick route, comparable with run 13's, had a total overflow of
-30,434.
+30,434. Run 18's slack and hold are from the extracted final block with its
+unfinished detailed route (hold at ff), its overflow is the global route's
+before repair, and its DRC count is the sign-off's.

@@ -34,8 +34,23 @@ reason = "each reset is asserted asynchronously and released through its own dom
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rd_active_core/stage1*", "u_core_active_axi/stage1*", "u_axi_active_core/stage1*", "u_bank_done_core/stage1*", "u_bank_request_rd/stage1*"]
-reason = "reset state and bank hand-over levels of one domain seen in another through two-flop synchronizers"
+from = ["u_rd_reset.stage2_reg", "u_readout.bank_done_reg", "u_sequencer.bank_ready_reg", "u_sequencer.bank_flush_reg"]
+reason = "the readout's reset state and the bank hand-over levels, seen in the other domain through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.rec_sample_start*", "u_sequencer.rec_peak_start*", "u_sequencer.rec_peak_valid_reg"]
+reason = "the record's start addresses are held from before bank_ready rises until bank_done returns, and the readout loads them only while its synchronized bank_ready is high"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, so bit 0 of every response is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a whole 32-bit word, so the byte address within it is ignored"
 
 [[timing.macro_pin]]
 name = ["u_bank*/u_macro/addr0*", "u_bank*/u_macro/addr1*", "u_bank*/u_macro/wmask0*"]

@@ -10,36 +10,45 @@ AXI4-Lite. It is one flat block on sky130hd with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, built with our own Yosys and
 OpenROAD Tcl flow.
 
-![placed cell density of run 16, two macro columns and three logic strips](runs/07_placement_density.png)
+![placed cell density of run 18, two macro columns and two logic strips](runs/08_placement_density.png)
 
 **Status: not signed off.** The RTL passes its testbench, coverage and
-mutant bars. The block is placed on its designed floorplan (a column of three
-rotated macros and a column of five flat ones, with three full-height strips
-of logic) at the 46% starting utilization, with global placement holding the
-trigger path to strip A and the acquisition to strip B (run 16). Its clock
-tree meets the insertion and skew limits. It does not route on met1 to met4:
-475 nets must cross the column of rotated macros, whose gaps and ends hold
-317 tracks (555 with the die margins), and the global route after the tree overflows (run 16,
-runs/07_unit_regions.rst). Detailed routing, the GDS and the whole sign-off
-run have not been reached. Open items are in `signoff/pending`.
+mutant bars. The block has been taken through every stage to GDS, the
+hand-off views and a whole sign-off run in both modes (run 18,
+runs/08_column_r.rst), and the sign-off fails. The floorplan has a column of
+three rotated macros and a column of five flat ones, with two full-height
+strips of logic at the 46% starting utilization. It does not route on met1
+to met4: global routing overflows (83,343 before repair), and detailed
+routing, bounded at two iterations, leaves 25,534 router markers and 87,658
+DRC markers. Power, IR drop, the grid, macros, placement, equivalence,
+gate-level simulation, crossings and constraints pass. Open items and their
+figures are in `signoff/pending`.
 
 ## Targets and results
+
+Figures from run 18 are on the extracted final block unless noted. Its
+detailed route is unfinished, so its slack and electrical figures include
+detoured and shorted nets.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sample rate per channel | 640 MS/s, every cycle | 640 | bench `test=workload` |
 | trigger latency, west pins to `trig_flag` | 10 cycles | 8 | bench `test=workload` |
 | interpolated time after `trig_flag` (16 lanes) | 12 cycles | 10 | bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed: WNS -1.08 ns; after the tree -1.15 ns (placement estimate); global-route estimate -9.37 ns; not routed | run 16 |
-| hold | 0.05 ns uncertainty, ss and ff | after the tree +0.10 ns (ss), -0.004 ns (ff), placement estimate | run 16 |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.330 ns, 0.489 ns over 5,426 registers and 8 macros (placement estimate) | run 16, `scripts/clock_tree.tcl` |
-| starting utilization, aspect ratio | 46%, 1.6 | 46.0%, 1.600 (core 1,362.1 x 2,178.7 um) | run 16 |
-| placed cells | about 38,000 | 31,300 without taps (16 lanes, 317,874 um2 synthesized) | run 16 |
-| global route overflow | none | 122,030 after the tree (met2 at 112%) | run 16 |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed -0.86 ns; after the tree -1.78 ns (placement estimate); final -8.26 ns | run 18 |
+| hold | 0.05 ns uncertainty, ss and ff | final +0.031 ns (ss), -0.088 ns (ff) | run 18 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | final 3.830 ns, 0.473 ns over 5,426 registers and 8 macros; 3.344 ns, 0.439 ns on the placement estimate | run 18, `scripts/clock_tree.tcl` |
+| starting utilization, aspect ratio | 46%, 1.6 | 46.0%; core 1,362.1 x 2,178.7 um and die 1,412.7 x 2,260.3 um, both 1.600 | run 18 |
+| placed cells | about 38,000 | 33,121 with taps (16 lanes, 317,874 um2 synthesized) | run 18, sign-off |
+| global route overflow | none | 83,343 before repair (met2 at 95%), 106,809 after | run 18 |
+| detailed route | no violations | 25,534 router markers, 87,658 DRC markers, 482 shorts, 853 antenna nets | run 18, sign-off |
+| static IR drop | 3% per rail | 0.04% (0.77 mV) | run 18, sign-off |
+| correlation, per-layer R and C | 10% | R within 6.1%; C met3 -17.2%, met4 -17.9% | run 18, `scripts/correlation.tcl` |
+| stage margins, 200 worst endpoints | within each stage's margin | 193 to 197 outside | run 18, `scripts/stage_margins.tcl` |
 | coverage, lines and branches | 90% | 99.8%, 98.8% | signoff `coverage` |
 | mutants caught | at least 85% of all, 70% of control | 30 of 30, 19 of 20 (the survivor cannot reach a port under the minimum reset lengths) | signoff `mutants` |
 | no control output unknown after each reset | all | 64 of 64 checks | `scripts/four_state.sh` |
-| scan shift through every chain | 18 chains | 18 of 18 on the placed netlist | `scripts/scan_shift.sh` |
+| scan shift through every chain | 18 chains | 18 of 18 on the final netlist | run 18, `scripts/scan_shift.sh` |
 
 ## Layout of the repository
 
@@ -89,18 +98,16 @@ inputs in `tests/cases` (`scripts/check_cases.sh`). So are
 `scripts/four_state.sh` (Icarus, every flop unknown at the start, each reset
 alone and all together at its minimum length, every control output checked)
 and `scripts/scan_shift.sh` (patterns through every chain traced from the
-netlist, all three clocks at 25 MHz). The scan shift run has been made on the
-global placement's netlist only, since no final netlist exists yet.
-`scripts/clock_tree.tcl` (core_clk insertion and skew over every sink, the
+netlist, all three clocks at 25 MHz). `scripts/clock_tree.tcl` (core_clk insertion and skew over every sink, the
 eight `clk0` pins included), `scripts/correlation.tcl` (per-layer wire R and
 C against OpenRCX) and `scripts/stage_margins.tcl` (routed slack of the 200
 worst endpoints against each stage's estimate and margin) run in
 `make signoff`, with their bad inputs in `scripts/check_backend_cases.sh`.
 The clock-tree check judges the registers' and macros' clock pins and reports
-the clock gates' CLK pins apart, since a gate is a node inside the tree. Without
-a routed block only the clock-tree check and its two bad inputs have run
-(run 16: 3.330 ns, 0.489 ns); the correlation and stage-margin checks and
-their bad inputs wait for one.
+the clock gates' CLK pins apart, since a gate is a node inside the tree. On run 18's final block the clock-tree
+check, the correlation and stage-margin checks and their bad inputs ran: three
+of the five bad inputs were caught, and the other two cannot be told apart
+while the plain block already fails the same checks.
 
 ## Verification
 
