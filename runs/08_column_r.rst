@@ -119,7 +119,8 @@ was stopped and run again on 14 threads for iterations 0 and 1 only::
 The finish stage extracted each corner with the kit's own rules, the GDS was
 streamed, the four hand-off views were written, and ``signoff run`` ran every
 check in both modes at every corner (15 minutes). It fails, as it must on an
-unfinished route, but it shows every class of violation for the first time:
+unfinished route, but it shows every class of violation for the first time.
+The table gives the second run, made after the configuration fixes below:
 
 ==========================  =======  ==================================================
 check                       result   figure
@@ -141,7 +142,8 @@ antenna                     open     853 nets
 slack                       open     setup -8.26 ns (func, ss), -11.02 ns (shift);
                                      hold -0.088 ns (ff)
 clocks, electrical          open     rd_clk port skew 1.70 ns; 11,942 slew misses
-record                      open     no recorded run yet
+record                      pass     a second run with ``--record`` wrote
+                                     runs/signoff.csv (21 checks pass there)
 ==========================  =======  ==================================================
 
 Gate-level simulation failed on the first pass over run 16's layout: from

@@ -20,9 +20,11 @@ three rotated macros and a column of five flat ones, with two full-height
 strips of logic at the 46% starting utilization. It does not route on met1
 to met4: global routing overflows (83,343 before repair), and detailed
 routing, bounded at two iterations, leaves 25,534 router markers and 87,658
-DRC markers. Power, IR drop, the grid, macros, placement, equivalence,
-gate-level simulation, crossings and constraints pass. Open items and their
-figures are in `signoff/pending`.
+DRC markers. Of the sign-off's checks, 21 pass, among them power, IR drop,
+the grid, macros, placement, equivalence, gate-level simulation, crossings and
+constraints, and eight stay open: rtl, routing, antenna, drc, lvs, slack,
+clocks and electrical. Their figures are in `signoff/pending`, and the run's
+figures in `runs/signoff.csv`, which the sign-off command writes.
 
 ## Targets and results
 
