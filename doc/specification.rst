@@ -265,6 +265,18 @@ south-west corner), and its word crosses column R in the die margin south of
 it. The readout stands at the north end of strip B under its pins. Each band of
 strip B is as tall as its unit needs at a density of 0.55.
 
+Words that pass round an end of column R get their registers on both sides in
+a band at that end. Repair buffers a long wire on the straight line between its
+ends, and a buffer that lands on a macro is legalized into the nearest free row,
+so a word whose ends stand at different heights crosses a macro wherever that
+line meets the column. The registers that drive ``trig_count`` and
+``trig_flag`` therefore stand in a band of 10 rows at the south end of strip A,
+and those of ``trig_time`` in 8 rows at its north end, so that their wires run
+in the die margin to the pins in the corners. The 64 history registers that
+drive channel 1's word stand in the same south band, and the word's registers
+in a band of 16 rows at the south end of strip B, so that the word crosses in
+the die margin below column R.
+
 dout1 may drive only 27.6 fF in the SRAM's Liberty view, which is too little
 for a long wire. The floorplan script therefore places the read registers of
 each macro on free sites, each beside the dout1 pin that it captures, and they

@@ -23,7 +23,9 @@ proc unit_region {name x0 y0 x1 y1} {
 # The interpolator may stand at the north end of strip A, beside the end of the window chain and the
 # trigger time's pins in the north-east corner, and then the trigger region stops below it.
 set strip_a_x1 [microns [expr {$x_rotated - $macro_halo}]]
-set trigger_y1 [microns $core_y1]
+set south_a [microns [expr {$core_y0 + [dict get $end_band_rows south_a] * $row_height}]]
+set north_a [microns [expr {$core_y1 - [dict get $end_band_rows north_a] * $row_height}]]
+set trigger_y1 $north_a
 if {$interpolator_north} {
     set area 0
     foreach inst [$block getInsts] {
@@ -32,11 +34,26 @@ if {$interpolator_north} {
             set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         }
     }
-    set trigger_y1 [expr {[microns $core_y1] - int($area / ($strip_a_x1 - [microns $core_x0]) / $band_density)}]
-    unit_region interpolator [microns $core_x0] $trigger_y1 $strip_a_x1 [microns $core_y1]
+    set trigger_y1 [expr {$north_a - int($area / ($strip_a_x1 - [microns $core_x0]) / $band_density)}]
+    unit_region interpolator [microns $core_x0] $trigger_y1 $strip_a_x1 $north_a
     puts [format "floorplan: interpolator at the north end of strip A from y %.2f um" [ord::dbu_to_microns $trigger_y1]]
 }
-unit_region trigger [microns $core_x0] [microns $core_y0] $strip_a_x1 $trigger_y1
+unit_region trigger [microns $core_x0] $south_a $strip_a_x1 $trigger_y1
+
+# Ends of column R
+# A word that passes round an end of column R has its registers on both sides in a band at that
+# end. Repair buffers a long wire on the straight line between its ends, and the legalizer moves
+# a buffer that lands on a macro to the nearest free row, so a word whose ends stood at different
+# heights crossed a macro wherever that line met the column (run 28: 264 nets over macros, with
+# 2,036 of their 5,169 overflow markers on the trigger outputs and the sequencer, and 759 on channel
+# 1's word). The trigger count and flag leave from the south end of strip A and the trigger time
+# from its north end, each beside the die margin that leads to its pins, and channel 1's word
+# crosses from the south end of strip A to the south end of strip B in the margin below column R.
+# The bands took the global route from 7,827 markers to 2,884 (run 30). Taking the sequencer's
+# settings and every cell that channel 1's nets reach into them as well made it worse (run 32:
+# 3,380), since repair's buffers for those nets then stood 100 um up strip A.
+unit_region end_south_a [microns $core_x0] [microns $core_y0] $strip_a_x1 $south_a
+unit_region end_north_a [microns $core_x0] $north_a $strip_a_x1 [microns $core_y1]
 
 # Acquisition units in the gaps of column R
 # A unit placed in a gap gets the gap's rows between the macros' halos.
@@ -78,6 +95,12 @@ lappend band_units readout u_readout
 # crosses column R.
 set band_width [expr {$strip_b_x1 - $strip_b_x0}]
 set band_low [microns $core_y0]
+set word_band_low ""
+if {[dict get $acquisition_places 1] eq "band"} {
+    set word_band_low $band_low
+    set band_low [microns [expr {$core_y0 + [dict get $end_band_rows south_b] * $row_height}]]
+    unit_region end_south_b $strip_b_x0 $word_band_low $strip_b_x1 $band_low
+}
 set band_bounds [dict create]
 foreach {band prefix} $band_units {
     set height [expr {int([unit_area $prefix] * 1e6 / $band_width / $band_density)}]
@@ -89,7 +112,7 @@ foreach {band prefix} $band_units {
     }
     if {$band_high > [microns $core_y1]} { error "band $band runs past the north edge of strip B" }
     unit_region $band $strip_b_x0 $band_low $strip_b_x1 $band_high
-    dict set band_bounds $band [list $band_low $band_high]
+    dict set band_bounds $band [list [expr {$band eq "acquisition1" && $word_band_low ne "" ? $word_band_low : $band_low}] $band_high]
     puts [format "floorplan: band %-12s y %.2f to %.2f um" $band [ord::dbu_to_microns $band_low] [ord::dbu_to_microns $band_high]]
     set band_low $band_high
 }
@@ -198,6 +221,45 @@ for {set pass 0} {$pass < 4 && [llength $open_cells]} {incr pass} {
     set open_cells $still_open
 }
 foreach inst $open_cells { dict set member [$inst getName] trigger }
+
+# Registers at the ends of column R
+proc port_drivers {pattern} {
+    global block
+    set drivers {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        }
+    }
+    if {[llength $drivers] == 0} { error "no driver for the ports $pattern" }
+    return $drivers
+}
+set end_cells [dict create]
+foreach pattern {trig_count* trig_flag} {
+    foreach inst [port_drivers $pattern] { dict set end_cells [$inst getName] end_south_a }
+}
+foreach inst [port_drivers trig_time*] { dict set end_cells [$inst getName] end_north_a }
+if {$word_band_low ne ""} {
+    set word_nets 0
+    foreach net [$block getNets] {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match u_channel1/* [$driver getName]] || [string match u_channel1/u_acquisition/* [$driver getName]]} continue
+        set word_registers [lmap inst $loads {
+            expr {[string match u_channel1/u_acquisition/* [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+        }]
+        if {[llength $word_registers] == 0} continue
+        dict set end_cells [$driver getName] end_south_a
+        foreach inst $word_registers { dict set end_cells [$inst getName] end_south_b }
+        incr word_nets
+    }
+    puts "floorplan: channel 1's word, $word_nets nets, from the south end of strip A to the south end of strip B"
+}
+dict for {name region} $end_cells { dict set member $name $region }
 
 set cell_area [dict create]
 dict for {name region} $member {

@@ -67,17 +67,17 @@ proc remove_idle_ties {block} {
 
 # Rebuffer chains
 # Setup repair can string dozens of single-input buffers along one side path (33 buf_1 and 8 ns on an
-# interpolator lane in run 9). Chains of four or more such buffers are taken out and their loads
-# joined to the chain's input net.
+# interpolator lane in run 9, 46 clkbuf_1 in run 30). Chains of four or more such buffers are taken
+# out and their loads joined to the chain's input net.
 proc rebuffer_chains {block minimum} {
     set next [dict create]
     set previous [dict create]
     foreach inst [$block getInsts] {
-        if {![string match *rebuffer* [$inst getName]] || ![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+        if {![string match *rebuffer* [$inst getName]] || ![regexp {^sky130_fd_sc_hd__(clk)?buf_} [[$inst getMaster] getName]]} continue
         set input [[$inst findITerm A] getNet]
         if {$input eq "NULL"} continue
         foreach iterm [$input getITerms] {
-            if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]] && [string match sky130_fd_sc_hd__buf_* [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]] && [regexp {^sky130_fd_sc_hd__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} {
                 dict set previous [$inst getName] [[$iterm getInst] getName]
                 dict set next [[$iterm getInst] getName] [$inst getName]
             }
@@ -201,6 +201,11 @@ set acquisition_places {1 band 2 {gap 1} 3 {gap 2}}
 set band_density 0.55
 set interpolator_north 1
 set sample_pin_heights {0 upper -204 1 south 0 2 lower 0 3 upper 0}
+
+# Bands at the ends of column R, in rows: the trigger count's and flag's registers and the sources of
+# channel 1's word at the south end of strip A, the word's registers at the south end of strip B,
+# and the trigger time's registers at the north end of strip A (30 to 50% full)
+set end_band_rows {south_a 10 south_b 16 north_a 8}
 
 
 # Placement
