@@ -49,9 +49,9 @@ unit_region trigger [microns $core_x0] $south_a $strip_a_x1 $trigger_y1
 # 1's word). The trigger count and flag leave from the south end of strip A and the trigger time
 # from its north end, each beside the die margin that leads to its pins, and channel 1's word
 # crosses from the south end of strip A to the south end of strip B in the margin below column R.
-# The bands took the global route from 7,827 markers to 2,884 (run 30). Taking the sequencer's
+# The bands took the global route's overflow from 7,827 to 3,496 (run 30). Taking the sequencer's
 # settings and every cell that channel 1's nets reach into them as well made it worse (run 32:
-# 3,380), since repair's buffers for those nets then stood 100 um up strip A.
+# 4,226), since repair's buffers for those nets then stood 100 um up strip A.
 unit_region end_south_a [microns $core_x0] [microns $core_y0] $strip_a_x1 $south_a
 unit_region end_north_a [microns $core_x0] $north_a $strip_a_x1 [microns $core_y1]
 
