@@ -9,7 +9,7 @@ export PLATFORM_DIR := build/platform
 export OUT_DIR := build/flow
 export SDC := constraints/tae_func.sdc
 
-.PHONY: all test ci function preloaded platform synth floorplan gplace legalize place trial_route ci-flow check-flow check-floorplan check-cases four-state scan-shift own-checks early budget image clean FORCE
+.PHONY: all test ci function preloaded platform synth floorplan gplace legalize place trial_route ci-flow check-flow check-floorplan check-cases four-state scan-shift own-checks early budget pictures image clean FORCE
 
 all: trial_route
 
@@ -188,6 +188,10 @@ early: $(CHECK_ODB)
 
 budget: $(BUILD)/4_place.odb
 	set -o pipefail; CHECK_ODB=$(BUILD)/4_place.odb openroad -exit -no_init -threads $(THREADS) $(FLOW_DIR)/budget.tcl | tee $(BUILD)/reports/floorplan_budget.rpt
+
+# Density and congestion pictures of the global route (runs/ keeps the release run's)
+pictures: $(BUILD)/6_groute.odb
+	openroad -exit -no_init -threads $(THREADS) $(FLOW_DIR)/pictures.tcl
 
 image: $(BUILD)/4_place.odb
 	echo 'read_db $(BUILD)/4_place.odb; write_def $(BUILD)/4_place.def' | openroad -exit -no_init

@@ -251,9 +251,10 @@ CL-3   the power grid was far beyond its budget        serious   three met4 stra
        (0.04% against 3%), its met4 straps taking                third of the limit kept by the block), in place    sign-off IR of run 28: 0.52%
        tracks in the strips                                      of straps every 27.14 um                           (9.4 mV)
 CL-4   units split across macros: 78% of the           serious   one region per unit held through repair; the       run 26: 6,924 of the overflow
-       overflow over the macros, channel 2's word                acquisition units of channels 2 and 3 in column    over column R (run 21: 17,082),
-       straight across column R                                  R's gaps, channel 1's beside its banks; sample     open
-                                                                 pins at each word's crossing
+       overflow over the macros, channel 2's word                acquisition units of channels 2 and 3 in column    over column R (run 21: 17,082);
+       straight across column R                                  R's gaps, channel 1's beside its banks; sample     run 33: 1,611 inside macros
+                                                                 pins at each word's crossing; the words that pass  after the end bands (run
+                                                                 round an end of column R held in end bands         record 15), open
 CL-5   RTL crossings: one word dominating a cut        serious   the window bus narrowed to the eight samples the   commits of this closure; bench,
        (the window chain, 128 of the 175 nets                    taps read, and its chain put in floorplan order    coverage and mutants pass
        between channels 2 and 3)                                 (channels 1, 2, 0, 3)

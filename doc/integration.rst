@@ -1,25 +1,29 @@
 Integration notes for tae
 =========================
 
-``tae`` is placed in the chip as one hard block, 1,412.20 um wide and
-2,260.32 um tall. Inside it are the logic and eight
+``tae`` is placed in the chip as one hard block, 1,453.14 um wide and
+2,325.60 um tall (run 33). Inside it are the logic and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its signal pins sit on the die
 edge on met2 and met3, and its supply pins are the met5 straps of its power
 grid. It runs from three clocks, core_clk at 80 MHz, axi_clk at 40 MHz and
 rd_clk at 50 MHz, and it has three active-low resets.
 
-The block is not signed off. The figures on this page are from run 21
-(commit e469d9c), whose block does not route cleanly, unless they name run
-28, and they will be replaced by those of the release run. Where no report
-gives a figure, the page says that it is not measured.
+The block is not signed off. The figures on this page are from run 33, a
+``make signoff`` from a clean checkout of commit a86ec9e, and each names its
+run. Where run 33 has no report for a figure, the page says that it is not
+measured.
 
-Since run 21 the outline has grown to 1,453.14 x 2,325.60 um (core 1,402.54
-x 2,244.00 um, from (25.30, 40.80) um), the trigger pins have moved into the
-east edge's corners, the sample pins to the heights of their channels'
-crossings, and the met4 straps to three pairs (the specification, sections
-Floorplan and Power). The pin, path and strap tables below are generated from
-run 28's final database (commit ef91ec9); the other figures on this page are
-still run 21's and are replaced with the release run's.
+The route of run 33 is not clean. Global routing overflows (4,252 in total
+after repair), and the detailed route stops after its two iterations with
+35,566 markers, so some nets are detoured and some are shorted. Every timing,
+slew and clock figure on this page rests on that route. These are the clock
+insertion, skew and mean arrivals, the port, reset and shift slacks, and the
+timing and slew rows under Open items. The outline, the pins and the supply
+straps come from the floorplan and do not depend on the route.
+
+The SRAM macros come with a typical timing view only, and part of their power
+is a set value. The paths that start or end at a macro pin, the block's power
+and the IR drop are therefore estimates (see SRAM estimates).
 
 Outline
 -------
@@ -27,15 +31,15 @@ Outline
 ============================  =====================================================  ======
 figure                        value                                                  run
 ============================  =====================================================  ======
-die                           1,412.20 x 2,260.32 um, origin at its south-west       21
+die                           1,453.14 x 2,325.60 um, origin at its south-west       33
                               corner
-core                          (25.30, 40.80) to (1,386.90, 2,219.52) um,             21
-                              1,361.60 x 2,178.72 um
-margins outside the core      25.30 um west and east, 40.80 um south and north       21
-macros                        three rotated in a column from x 221.26 to 637.80 um,  21
+core                          (25.30, 40.80) to (1,427.84, 2,284.80) um,             33
+                              1,402.54 x 2,244.00 um
+margins outside the core      25.30 um west and east, 40.80 um south and north       33
+macros                        three rotated in a column from x 241.50 to 658.04 um,  33
                               five flat against the core's east edge from x
-                              703.80 um
-routing layers                signals on met1 to met4, met5 for the supply straps    21
+                              744.74 um
+routing layers                signals on met1 to met4, met5 for the supply straps    33
                               only
 ============================  =====================================================  ======
 
@@ -47,7 +51,7 @@ pins, so the chip's antenna check cannot see the gates behind them.
 Pins
 ----
 
-The tables below are generated from run 28's final database by ``make
+The tables below are generated from run 33's final database by ``make
 pin-table`` (``scripts/pin_table.tcl``), and the first line of the generated
 file gives the database's checksum. The function of each port is given on the
 interface page. Positions are the centres of the pin shapes in um from the
@@ -88,44 +92,48 @@ Power pins and IR drop
 
 The block's supply pins are VPWR and VGND, and each is a set of met5 straps
 that run east-west across the core. The straps end at the core's west and east
-edges (x 25.30 and 1,386.90 um) and are meant to be fed at both ends. In
-run 21 four short VGND straps lie in the gaps of the flat macro column and
-reach only the east edge, so they are fed from there.
+edges (x 25.30 and 1,427.84 um, run 33) and are meant to be fed at both ends.
+In run 33 every strap runs the whole width of the core.
 
 .. include:: pin_table.rst
    :start-after: .. supply pins
 
 The chip must connect all the straps in this table. Most of them alternate
-between the nets every 13.6 um. Twelve of them (run 21) lie exactly over the
+between the nets every 13.6 um. Twelve of them (run 33) lie exactly over the
 met4 ring strips of the three rotated macros, and the regular straps that
 would crowd those are left out, so the pitch is uneven near each rotated
 macro. The abstract view gives the position of each strap. Apart from its
 straps the block leaves met5 to the chip, since it routes no signal there
-(run 21 has no wire on met5). Note that the met5 obstruction of the abstract
-(see Outline) covers the 25.30 um margins as well. A chip that brings its own
+(run 33 has no signal wire on met5). Note that the met5 obstruction of the
+abstract (see Outline) covers the 25.30 um margins as well. A chip that brings its own
 met5 to the strap ends across the margin, or uses met5 between the straps,
 needs that obstruction cut back first.
 
 The core's grid below the straps stays inside. Its met1 rails follow the cell
-rows, and its met4 straps (1.6 um wide, a VPWR and VGND pair every 27.14 um,
-cut over the macros) lie between x 38.07 and 1,383.10 um and end at the
-core's south and north edges, 40.8 um inside the die (run 21). The chip has
-no connection to met4.
+rows, and its met4 straps are three VPWR and VGND pairs, 1.6 um wide and
+1.6 um apart. Two pairs stand in strip A, west of the rotated macros (from
+x 75.56 and 181.82 um), and one in strip B, between the macro columns (from
+x 698.86 um), so none lies east of x 703.66 um (run 33). They run the core's
+full height, from y 40.56 to 2,285.04 um, and end about 40.5 um inside the
+die's south and north edges. The chip has no connection to met4.
 
 The specification allows a static IR drop of 3% per rail. In a hierarchy that
 limit is shared between the levels, since the drop in the chip's grid up to
 the block's straps and the drop in the block from the straps to its cells come
-out of the same 3%. The block's share in run 21's sign-off is small.
+out of the same 3%. In run 33's sign-off the block's share is at most
+10.0 mV, within the 16 mV (a third of the limit) that the specification
+(section Power) keeps for the block.
 
 =========  =========================  ==================================  ======
 rail       limit                      measured                            run
 =========  =========================  ==================================  ======
-VGND       3%                         0.043% (0.77 mV)                    21
-VPWR       3%                         0.029% (0.52 mV)                    21
+VGND       3%                         0.468% (8.42 mV)                    33
+VPWR       3%                         0.555% (9.99 mV)                    33
 =========  =========================  ==================================  ======
 
-Both worst points are at the north-east flat macro (``u_bank3_peak``, at
-1,045.35, 1,993.63 um). The analysis is static and takes each met5 strap as
+Both worst points lie at x 1,319.74 um between the north-east flat macro
+(``u_bank3_peak``) and the core's north edge, at y 2,265.76 um for VGND and
+2,268.48 um for VPWR. The analysis is static and takes each met5 strap as
 an ideal supply over its whole length, so the drop along the straps from the
 points where the chip feeds them is not in the figure and belongs to the
 chip's share. Dynamic drop and electromigration are not measured. The power
@@ -149,14 +157,15 @@ core_clk has one tree from the ``clk`` pin, at mid-height on the west edge, to
 every core register, clock gate and the eight macros' ``clk0`` pins. Each
 ``clk0`` pin has a separate driver, and delay cells in front of the early
 branches line up the latest arrivals of all branches, the macros included. The
-axi_clk tree is much shorter and is delayed at its root (four delay cells in
-run 21) until its mean arrival matches core_clk's, so the paths between the
-two time as ordinary one-cycle paths. The SDC times core_clk and axi_clk with
-no offset between their pins. Any skew between ``clk`` and ``axi_aclk`` at the
-chip level therefore comes straight off the setup and hold slack of those
-paths. No allowance for it is given, and the slack of these crossings is not
-reported separately. The skew that the block tolerates is therefore not
-measured.
+axi_clk tree is much shorter and is delayed at its root (two delay cells in
+run 33) until its mean arrival matches core_clk's, so the paths between the
+two time as ordinary one-cycle paths. After routing, axi_clk's mean arrival is
+0.16 ns later than core_clk's at ss (run 33). The SDC times core_clk and
+axi_clk with no offset between their pins. Any skew between ``clk`` and
+``axi_aclk`` at the chip level therefore comes straight off the setup and hold
+slack of those paths. No allowance for it is given, and the slack of these
+crossings is not reported separately. The skew that the block tolerates is
+therefore not measured.
 
 The insertion delay is measured at ss, on the extracted final block with the
 SDC's derates, from the pin to every register and macro clock pin:
@@ -164,40 +173,42 @@ SDC's derates, from the pin to every register and macro clock pin:
 =============================================  ======  ===========================  ======
 figure                                         target  measured                     run
 =============================================  ======  ===========================  ======
-core_clk insertion, latest sink                3.5 ns  3.866 ns                     21
-core_clk earliest sink                                 3.361 ns                     21
-core_clk skew, 5,411 registers and 8 macros    0.6 ns  0.504 ns                     21
-core_clk clock gates (not judged)                      2.975 to 3.287 ns            21
-core_clk insertion without derates                     3.682 ns                     21
+core_clk insertion, latest sink                3.5 ns  3.164 ns                     33
+core_clk earliest sink                                 2.368 ns                     33
+core_clk skew, 5,364 registers and 8 macros    0.6 ns  0.797 ns                     33
+core_clk clock gates (not judged)                      1.971 to 2.761 ns            33
+core_clk insertion without derates                     3.014 ns                     33
 =============================================  ======  ===========================  ======
 
-The insertion is 0.37 ns over its target, an open item, so the release figure
-will differ. The port budgets are not counted from the pins but from the mean
-arrival of each clock at the block's registers, which the sign-off reports as
-follows:
+The insertion meets its target, but the skew is 0.20 ns over its target, an
+open item. At tt the clock slew at five register clock pins is 170 ps against
+the sign-off's 150 ps limit (worst at ``u_sequencer/rec_start_word[6]_reg``),
+which is open as well. The port budgets are not counted from the pins but from
+the mean arrival of each clock at the block's registers, which the sign-off
+reports as follows:
 
 =========  ========  ========  ========  ==============  =======================  ======
 clock      ss        tt        ff        port registers  port skew at ss          run
 =========  ========  ========  ========  ==============  =======================  ======
-core_clk   3.452 ns  1.895 ns  1.234 ns  376             0.232 ns (at most 0.5)   21
-axi_clk    3.254 ns  1.743 ns  1.151 ns  82              0.367 ns (at most 0.75)  21
-rd_clk     3.732 ns  2.119 ns  1.358 ns  83              1.642 ns (at most 0.6)   21
+core_clk   2.507 ns  1.386 ns  0.911 ns  377             0.486 ns (at most 0.5)   33
+axi_clk    2.672 ns  1.413 ns  0.906 ns  82              0.094 ns (at most 0.75)  33
+rd_clk     4.563 ns  2.527 ns  1.656 ns  83              0.201 ns (at most 0.6)   33
 =========  ========  ========  ========  ==============  =======================  ======
 
 A neighbour that exchanges data with the block is balanced to these figures.
 Its registers must see the clock edge when the block's registers see it, and
 the chip's tree must therefore reach the neighbour's clock pins later than the
 block's clock pin, by the block's mean arrival. For example, the deserializer
-that drives the sample bus is clocked 3.45 ns (ss, run 21) after the edge at
+that drives the sample bus is clocked 2.51 ns (ss, run 33) after the edge at
 ``clk``, and then has the whole 5.0 ns of the sample bus's input budget for its
 clock-to-output delay and the wire. The memory controller and any other unit on
 a block port balances the same way to the clock of its port, core_clk for the
 trigger outputs, axi_clk for the AXI port and rd_clk for the readout port. A
 neighbour clocked earlier loses the difference from its budget.
 
-The rd_clk port registers are spread over 1.64 ns at ss, so the readout port
-does not yet meet the mean-arrival assumption within the sign-off's 0.6 ns.
-That is open on run 21 (detoured wires in the unfinished route).
+In run 33 the port registers of each clock lie within the sign-off's limits
+at every corner, and those of core_clk only just (0.486 ns against 0.5 ns at
+ss).
 
 In scan shift the tester drives all three clock pins at 25 MHz. core_clk and
 axi_clk keep aligned edges, with ``axi_aclk`` at the same 25 MHz as ``clk``
@@ -234,8 +245,11 @@ flops' asynchronous pins directly. The tester must hold ``rst_n``,
 ``axi_aresetn`` and ``rd_rst_n`` high through each shift, and the shift SDC
 holds them at 1.
 
-Run 21 misses removal by 0.28 ns at ss on the readout's reset distribution
-(from ``u_rd_reset/stage2_reg``, 47 endpoints), which is open.
+In run 33 removal is met at every corner, with the least slack on the
+readout's reset distribution (from ``u_rd_reset/stage2_reg``, +0.27 ns at ss
+and +0.11 ns at ff). Recovery is met with +3.90 ns at ss, and the paths from
+the reset pins meet the 12.5 ns bound with +7.32 ns at ss (from
+``rd_rst_n``).
 
 Port budgets
 ------------
@@ -272,10 +286,16 @@ clock uncertainty is 0.35 ns for setup and 0.05 ns for hold, the derates are
 throughout. The hand-off timing models are written without the driving cell,
 so that the chip times the block's inputs with its own drivers.
 
-In run 21 the worst output setup slack is +1.65 ns at ss (``trig_time[18]``)
-and the worst output hold slack +0.22 ns at ff (``s_axi_rvalid``). The
-``trig_time`` outputs still have slews of up to 4.06 ns at ss on detoured
-wires, against the 0.75 ns limit, which is open.
+The port slacks of run 33 were measured on its final database with the ss
+and ff parasitics and the sign-off's functional constraints. The worst output
+setup slack is +3.25 ns at ss (``scan_out[14]``, and +3.40 ns on the trigger
+outputs at ``trig_count[28]``), and the worst output hold slack is +0.29 ns at
+ff (``s_axi_rdata[30]``). The worst input setup slack is +4.33 ns at ss
+(``smp_data[86]``) and the worst input hold slack +0.07 ns at ff
+(``smp_valid[2]``). Port slacks at tt are not measured in run 33. At ss 15
+outputs have slews over the 0.75 ns limit, up to 0.92 ns at
+``trig_count[25]`` (13 bits of ``trig_count`` and ``s_axi_rdata[16]`` and
+``[24]``), which is open. At tt and ff every output is within the limit.
 
 Scan
 ----
@@ -287,18 +307,21 @@ placement, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
 =======  ========  ===============================================  ======
 chains   clock     flops per chain                                  run
 =======  ========  ===============================================  ======
-0 to 15  core_clk  338, and 339 in chains 5, 10 and 15 (5,411)      21
-16       axi_clk   89                                               21
-17       rd_clk    436                                              21
+0 to 15  core_clk  335, and 336 in chains 3, 7, 11 and 15 (5,364)   33
+16       axi_clk   89                                               33
+17       rd_clk    436                                              33
 =======  ========  ===============================================  ======
 
-That is 5,936 flops in all. The readout chain is the longest, so a full load
-takes 436 shift cycles, 17.4 us at 25 MHz. ``test_mode`` is static through a
-test and opens each clock gate through its test enable. ``scan_en`` is high
-during shift. In functional operation both are held low. A shift simulation of
-the final netlist passed patterns through all 18 chains with the three clocks
-at 25 MHz (run 21). Shift-mode setup slack is +9.96 ns at ss (run 21), and the
-hold misses under Open items apply in shift as well. Capture with ``test_mode``
+That is 5,889 flops in all, as stitched after global placement in run 33. The
+readout chain is the longest, so a full load takes 436 shift cycles, 17.4 us
+at 25 MHz. ``test_mode`` is static through a test and opens each clock gate
+through its test enable. ``scan_en`` is high during shift. In functional
+operation both are held low. In run 33 the shift simulation stopped in chain
+12 after ``u_interpolator/window[2]_reg``, because its tracer did not count
+the double buffer that repair had cloned onto the scan path. With that cell
+counted, every chain of run 33's final netlist shifts 160 bits through
+exactly its length (18 of 18). Shift-mode setup slack is +9.35 ns at ss (run 33), and the hold
+misses under Open items apply in shift as well. Capture with ``test_mode``
 high is not a separate mode in the constraints, and no ATPG has been run, so
 capture timing and fault coverage are not measured.
 
@@ -311,16 +334,16 @@ estimate set in the block's limits.
 ==========================  ======================================================  ======
 figure                      basis                                                   run
 ==========================  ======================================================  ======
-macro power, for power and  8.6 mW per macro at tt on the workload run, 3.6 mW of   21
+macro power, for power and  8.6 mW per macro at tt on the workload run, 3.6 mW of   33
 IR drop                     it from the Liberty view and 5 mW added by the
                             block's limits
-block power                 110.4 mW at tt on the workload run, 68.9 mW of it in    21
+block power                 107.8 mW at tt on the workload run, 68.9 mW of it in    33
                             the macros
-SRAM timing                 the typical view at every corner, with a 10% derate     21
+SRAM timing                 the typical view at every corner, with a 10% derate     33
                             on the macros' delays and on their setup and hold
                             checks. Its tables end at a slew of 0.04 ns and are
                             extrapolated beyond it.
-SRAM address and mask slew  the Liberty limit of 0.04 ns, which no cell can drive,  21
+SRAM address and mask slew  the Liberty limit of 0.04 ns, which no cell can drive,  33
                             is replaced by the design's 0.75 ns
 ==========================  ======================================================  ======
 
@@ -330,20 +353,35 @@ So the IR drop figures above, and the paths that start or end at a macro pin
 Open items
 ----------
 
-Run 21 fails sign-off on routing, antenna, DRC, LVS, slack, clocks and
-electrical checks, all of them from the unfinished detailed route. The items
-that bear on integration are these.
+Run 33's own sign-off fails on two items that were not yet open, the clock
+slew at tt and the figures on record from run 28. With both brought into the
+open list, the sign-off of run 33's database is open rather than failed (see
+the README's Release 1.0 section). The routing, antenna, DRC and LVS checks are open on the
+unfinished route, the slack and electrical checks are open on timing measured
+over it, and the goals check is open on the die area. Three of the project's
+own checks fail on run 33. The clock tree check fails on the core_clk skew,
+and the parasitics correlation fails because the flow's met3 and met4
+capacitance is 13.3% and 13.9% below the extraction (10% allowed). The stage
+margins check fails on endpoints that lost more slack after placement, clock
+tree synthesis and global routing than their margins allow. The items that bear on integration are these.
 
 ========================  =========================================================  ======
 figure                    value                                                      run
 ========================  =========================================================  ======
-setup                     -2.98 ns at ss inside the block (into ``trig_time``)       21
-hold                      -0.47 ns (ss) and -0.30 ns (ff) at the readout's capture   21
-                          gates
-removal                   -0.28 ns at ss on the readout's reset distribution         21
-rd_clk port skew          1.64 ns at ss over 18 of 83 port registers                 21
-output slew               up to 4.06 ns at ss on ``trig_time``                       21
-core_clk insertion        3.866 ns against 3.5 ns                                    21
+setup                     -1.31 ns at ss inside the block, 118 of 12,701 endpoints,  33
+                          into the interpolator's window register
+hold                      -0.025 ns (tt) and -0.012 ns (ff) at one endpoint in       33
+                          channel 1's acquisition unit
+core_clk skew             0.797 ns against 0.6 ns                                    33
+clock slew                170 ps against 150 ps at tt on five register clock pins    33
+output slew               up to 0.92 ns at ss on 15 outputs (``trig_count``,         33
+                          ``s_axi_rdata``)
+slew and capacitance      3,625 pins over 0.75 ns at ss (up to 2.26 ns), 68 at tt    33
+                          and 10 at ff, and one capacitance miss at ss
+route                     global-route overflow of 4,252, 35,566 detailed-route      33
+                          markers and 926 shorts in LVS
+DRC and antenna           8,074 DRC markers, 720 nets over an antenna rule           33
+die area                  3,379,422 um2 against the goal of 3,192,024 um2            33
 ========================  =========================================================  ======
 
 Views
@@ -351,8 +389,8 @@ Views
 
 Each view is rebuilt by a make target from the checkout. The targets follow
 the content of their inputs, so a target reruns only the stages whose inputs
-changed. From a clean checkout ``make signoff`` took 89 minutes on 7 threads
-(run 21). ``THREADS`` sets the thread count, and the files are written under
+changed. From a clean checkout ``make signoff`` took 96 minutes on 14 threads
+(run 33). ``THREADS`` sets the thread count, and the files are written under
 ``build/flow``.
 
 ===================  ===================================================  ==================

@@ -37,6 +37,10 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 27   clean checkout, c5955b6     detailed route      -0.12     -0.16     +0.30   8,193       --      35.2%          12
 28   clean checkout, ef91ec9     sign-off            -2.14     -74.9     +0.05   7,827       10,163  35.2%          14
 29   channel 1 unit in strip A   global route        +0.43     0.00      +0.22   8,048       --      35.2%          12
+30   end bands                   global route        -1.27     -1.36     +0.23   3,496       --      35.2%          15
+31   end bands, cells off R      global route        -1.27     -1.35     +0.23   3,630       --      35.2%          15
+32   wider end bands             global route        -0.30     -1.00     +0.23   4,226       --      35.2%          15
+33   release 1.0, a86ec9e        sign-off            -1.31     -53.07    -0.025  3,311       8,074   35.2%          16
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -75,3 +79,7 @@ in strip A and the south macro of column R turned to read into strip B;
 figures as for runs 24 to 26.
 Run 28 is ``make signoff`` from a clean checkout on 12 threads; its slack and
 hold are the sign-off's worst at any corner, overflow and DRC as for run 21.
+Runs 30 to 32 are experiments on run 28's commit with the end bands of run
+record 15 (run 31 with repair cells moved off column R's macros, run 32 with
+wider bands); figures as for runs 24 to 26. Run 33 is the release run,
+``make signoff`` from a clean checkout on 14 threads; figures as for run 28.

@@ -114,7 +114,7 @@ while position < len(tokens):
     position += 1
 
 flop = re.compile(r"sky130_fd_sc_hd__sdf\w+$")
-buffer = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+buffer = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 inverter = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_\d+$")
 flop_count = sum(1 for cell, _ in instances.values() if flop.match(cell))
 if flop_count == 0:
