@@ -65,26 +65,26 @@ buffer. With ``bufbuf`` added to its buffer cells the script passes on run
 33's final netlist (18 of 18 chains, 23 s), and both of its bad inputs still
 fail. That fix came after the release commit.
 
-====================================  ===================  ===================
-figure (sign-off unless named)        run 28               run 33
-====================================  ===================  ===================
-global route overflow before repair   7,827                3,311
-detailed route markers                44,947               35,566
-sign-off router markers               17,151               15,506
-DRC markers                           10,163               8,074
-LVS shorts / macro-edge faults        897 / 8,661          926 / 1,978
-antenna nets                          596                  720
-setup, func ss                        -2.14 ns             -1.31 ns
-hold, ss / tt / ff                    +0.313 / -- / +0.052 +0.047 / -0.025 / -0.012 ns
-core_clk insertion, skew (own)        2.810 / 0.520 ns     3.164 / 0.797 ns
-port skew, worst clock                0.227 ns             0.486 ns (core_clk)
-clock slew at tt                      149 ps               170 ps
-slew / capacitance misses at ss       5,282 / 3            3,625 / 1
-static IR drop                        0.52% (9.4 mV)       0.55% (10.0 mV)
-power                                 107.8 mW             107.8 mW
-placed cells                          32,014               32,198
-wire length                           2.66 m               2.65 m
-====================================  ===================  ===================
+====================================  ========================  ========================
+figure (sign-off unless named)        run 28                    run 33
+====================================  ========================  ========================
+global route overflow before repair   7,827                     3,311
+detailed route markers                44,947                    35,566
+sign-off router markers               17,151                    15,506
+DRC markers                           10,163                    8,074
+LVS shorts / macro-edge faults        897 / 8,661               926 / 1,978
+antenna nets                          596                       720
+setup, func ss                        -2.14 ns                  -1.31 ns
+hold, ss / tt / ff (ns)               +0.313 / -- / +0.052      +0.047 / -0.025 / -0.012
+core_clk insertion, skew (own)        2.810 / 0.520 ns          3.164 / 0.797 ns
+port skew, worst clock                0.227 ns                  0.486 ns (core_clk)
+clock slew at tt                      149 ps                    170 ps
+slew / capacitance misses at ss       5,282 / 3                 3,625 / 1
+static IR drop                        0.52% (9.4 mV)            0.55% (10.0 mV)
+power                                 107.8 mW                  107.8 mW
+placed cells                          32,014                    32,198
+wire length                           2.66 m                    2.65 m
+====================================  ========================  ========================
 
 The hold miss is one scan input, ``u_channel1/u_acquisition/u_peak/
 pending_reg/SCD`` from ``peak_write_enable_reg``, in channel 1's unit beside
