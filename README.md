@@ -37,7 +37,7 @@ registers latest), and the die-area goal.
 
 ## Release 1.0
 
-Release 1.0 is commit a86ec9e, built by run 33: `make signoff` from a fresh
+Release 1.0 is not signed off. It is commit a86ec9e, built by run 33: `make signoff` from a fresh
 clone with an empty HOME, 14 threads, 5,762 s (runs/16_release.rst). The
 sign-off in that run ended SIGNOFF FAIL, on two items that were not yet in
 the open list (the clock slew below, and the figures recorded from run 28).
