@@ -252,14 +252,16 @@ foreach round {1 2} {
     detailed_route_eco
 
     # Antennas
-    # Nets that break the rule and did not before get diodes and another route, three times at most,
-    # since each costs a whole detailed route. A route with more markers than the input's fails the
-    # stage below, so no further route is spent on it.
+    # Every net over the ratio gets diodes and another route, three times at most, since each costs a
+    # whole detailed route. Global routing repairs none while it overflows, so on such a block the
+    # nets of the first route are repaired here. A route with more markers than the input's fails
+    # the stage below, so no further route is spent on it.
     set antenna_rounds 0
     while 1 {
-        set new [lmap name [antenna_nets $out/reports/7_eco_antenna.rpt] { expr {$name in $start_antennas ? [continue] : $name} }]
-        puts "eco: round $round, [ant::antenna_violation_count] antenna violations, [llength $new] new"
-        if {![llength $new] || $antenna_rounds == 3 || [drt::detailed_route_num_drvs] > $start_markers} break
+        set over [antenna_nets $out/reports/7_eco_antenna.rpt]
+        set new [lmap name $over { expr {$name in $start_antennas ? [continue] : $name} }]
+        puts "eco: round $round, [llength $over] antenna violations, [llength $new] new"
+        if {![llength $over] || $antenna_rounds == 3 || [drt::detailed_route_num_drvs] > $start_markers} break
         set removed_spacers [remove_spacers $block]
         set placed [cell_states $block]
         # One iteration, as the repair asks for on a detailed route (GRT-0121).
@@ -318,8 +320,20 @@ foreach {check count} $electrical { lappend lines [format "max_%s_violations %d"
 write_stage_report $out/reports/7_eco.rpt $lines
 
 # Checks
-# The stage fails when its route is worse than the one it was given: more DRC markers or more nets
-# over the antenna ratio. Timing and electrical figures are reported here and judged at sign-off.
-if {$markers > $start_markers} { error "eco: $markers DRC markers after the ECO, $start_markers before" }
-if {$antennas > [llength $start_antennas]} { error "eco: $antennas antenna violations after the ECO, [llength $start_antennas] before" }
+# The ECO is refused when its route is worse than the one it was given: more DRC markers or more nets
+# over the antenna ratio. With route_overflow set to "record" the routed database then goes on
+# unchanged, as on an unfinished route, and the report says so; with "stop" the stage fails. Timing
+# and electrical figures are reported here and judged at sign-off.
+set worse {}
+if {$markers > $start_markers} { lappend worse "$markers DRC markers after the ECO, $start_markers before" }
+if {$antennas > [llength $start_antennas]} { lappend worse "$antennas antenna violations after the ECO, [llength $start_antennas] before" }
+if {[llength $worse]} {
+    if {$route_overflow ne "record"} { error "eco: [join $worse {; }]" }
+    file copy -force $out/7_droute.odb $out/7_eco.odb
+    set channel [open $out/reports/7_eco.rpt a]
+    puts $channel "eco_refused 1"
+    close $channel
+    puts "eco: refused, [join $worse {; }]; 7_droute.odb passed on unchanged"
+    exit
+}
 file rename -force $out/7_eco_unchecked.odb $out/7_eco.odb

@@ -196,9 +196,10 @@ set upright_gaps {25.06 31.96 38.86 31.96}
 # 19,600 um2 (at the frozen outline 22,500, too little). Channel 1's unit is written at the south
 # end and stays in strip B there. The interpolator stands at the north end of strip A, beside the
 # end of the window chain and the trigger time's pins. Sample pins are centred on the south end of
-# the core, or the lower or upper gap of column R, with an offset in um.
+# the core, or the lower or upper gap of column R, with an offset in um. A band is sized at the
+# placement density or a little below it, so that its unit spreads over the whole band.
 set acquisition_places {1 band 2 {gap 1} 3 {gap 2}}
-set band_density 0.55
+set band_density 0.50
 set interpolator_north 1
 set sample_pin_heights {0 upper -204 1 south 0 2 lower 0 3 upper 0}
 
@@ -209,10 +210,12 @@ set end_band_rows {south_a 10 south_b 16 north_a 8}
 
 
 # Placement
-# The rows cover about 0.78 mm2 and hold about 0.40 mm2 of cells after repair. A target of 0.62
-# spreads each unit over its region instead of packing it at one end, and still leaves the tree and
-# repair room below the 0.76 at which run 16's legalization moved cells by up to 796 um.
-set place_density 0.62
+# The target is the trigger region's own use at global placement (49%) with a small margin. Repair,
+# the tree and global routing add another 31% of cell area where the cells already stand, so at 0.62
+# the placer left holes in strip A and packed the rest to 70-100% per 40 um bin after routing, where
+# the detailed router left three to six times as many markers per bin as at 50-60% (run 33). At 0.52
+# the global route overflowed by 1,909 against 3,311 (run 34).
+set place_density 0.52
 
 # Setup margins by stage
 # Placement, the clock tree and global routing each repair setup to their own margin, and the routed
@@ -272,9 +275,10 @@ set route_overflow record
 # on a block that cannot be routed clean, further rip-up and reroute only spreads the detours.
 set congestion_iterations 10
 # Detailed routing stops after this many iterations (it runs iterations 0 to N), so that a congested
-# block still reaches sign-off in hours: iteration 0 took 38 minutes on 12 threads at run 18's
-# congestion and left 950,000 violations. Raise it once global routing is clean.
-set droute_iterations 1
+# block still reaches sign-off in hours. Iterations 1 and 2 route with the same costs and gain little,
+# and the router's higher marker costs from iteration 3 on halve the count (run 34: 21,848 after
+# iteration 2, 11,053 after 3, 5,366 after 5).
+set droute_iterations 12
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 set antenna_iterations 5
