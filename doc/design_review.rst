@@ -242,7 +242,9 @@ id     failing case                                    severity  fix            
 =====  ==============================================  ========  =================================================  ===============================
 CL-1   rows too full: wire-only areas (column U's      serious   column U's read gaps keep all their rows, its      runs 24 to 26; starting
        gaps but one row, strip E) pushed row use to              write gaps and column R's ends have none; the      utilization 35.2% at the
-       71 to 89% while 46% held over all free area               outline grew, and column R's gaps hold units       grown outline
+       71 to 89% while 46% held over all free area               outline grew, and column R's gaps hold units;      grown outline; run 34: 33
+                                                                 global placement aims at the regions' own use      of 216 bins of strip A at
+                                                                 (0.52), so that repair does not pack the units     70% or more (run 33: 92)
 CL-2   both SRAM ports of column U drained through     serious   flat macros in pairs, write gaps fed from strip    runs 24 to 26: column U's gaps
        strip B, each 18 um gap carrying a write port             B, read gaps drained east to the die margin,       at 39 to 99% of met1 in run 26
        and the next macro's read chain                           through which the chain runs between them; no

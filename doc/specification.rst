@@ -263,7 +263,14 @@ wide area instead of up a narrow strip. Channel 1's unit stands at the south
 end of strip B, beside its banks' write ports (R1's east side and U1's
 south-west corner), and its word crosses column R in the die margin south of
 it. The readout stands at the north end of strip B under its pins. Each band of
-strip B is as tall as its unit needs at a density of 0.55.
+strip B, and the interpolator's region, is as tall as its unit needs at a
+density of 0.50.
+
+Global placement aims at 0.52, just above the trigger region's own use of 49%.
+Repair, the clock tree and the repair after global routing add about 31% of
+cell area where the cells already stand, so a higher target leaves holes in
+strip A and bins packed to 70-100% after routing, where the detailed router
+leaves most of its markers (run record 17).
 
 Words that pass round an end of column R get their registers on both sides in
 a band at that end. Repair buffers a long wire on the straight line between its

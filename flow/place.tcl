@@ -8,6 +8,30 @@ estimate_parasitics -placement
 
 # Port buffers and electrical repair
 buffer_ports -inputs -outputs
+
+# The trigger pins stand in the die margin at the east corners, beside column U, whose ends have no
+# rows. Their port buffers, placed at the pins, were legalized into the south end of strip B, 700 um
+# away, with a chain of wire buffers from the registers to them (run 34: 41 port buffers and 38
+# buf_16 in the rows of channel 1's word). They stand beside the registers that drive them instead,
+# in the end bands of strip A, so that the wire runs along the die margin to the pin.
+proc signal_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match trig_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set buffer [signal_driver [$bterm getNet]]
+    if {$buffer eq "" || ![string match *buf* [[$buffer getMaster] getName]]} { error "place: no port buffer on [$bterm getName]" }
+    set register [signal_driver [[$buffer findITerm A] getNet]]
+    if {$register eq ""} { error "place: no driver before the port buffer of [$bterm getName]" }
+    $buffer setLocation {*}[$register getLocation]
+    incr moved
+}
+puts "place: $moved trigger port buffers beside their registers"
+
 repair_electrical
 
 # Setup

@@ -41,6 +41,8 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 31   end bands, cells off R      global route        -1.27     -1.35     +0.23   3,630       --      35.2%          15
 32   wider end bands             global route        -0.30     -1.00     +0.23   4,226       --      35.2%          15
 33   release 1.0, a86ec9e        sign-off            -1.31     -53.07    -0.025  3,311       8,074   35.2%          16
+34   placement density 0.52      global route        +0.38     0.00      +0.22   1,909       --      35.2%          17
+35   second outline step         global route        -0.32     -1.85     +0.21   976         --      29.4%          17
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -83,3 +85,6 @@ Runs 30 to 32 are experiments on run 28's commit with the end bands of run
 record 15 (run 31 with repair cells moved off column R's macros, run 32 with
 wider bands); figures as for runs 24 to 26. Run 33 is the release run,
 ``make signoff`` from a clean checkout on 14 threads; figures as for run 28.
+Runs 34 and 35 are experiments on commit edfbb9a with the placement density
+of run record 17 (run 35 also on the second outline step); figures as for
+runs 24 to 26.

@@ -1,0 +1,95 @@
+Runs 34 and 35: placement density, detailed-route iterations, a second outline step
+===================================================================================
+
+Run 33's detailed route left most of its markers in strip A, on met1, as
+shorts of one via's size between two signal nets (5,456 met1 shorts and 3,421
+met1 spacing markers of 17,456 in its report). Its global route had put only
+1,080 of 3,174 overflow units there. We binned run 33's routed database into
+40 um squares of strip A and counted cell area and markers in each::
+
+    bin use after routing   bins   markers per bin
+    50-60%                  31     17.4
+    60-70%                  56     19.8
+    70-80%                  59     57.0
+    80-90%                  23     95.0
+    90% and more            10     113
+
+Of the 216 bins, 92 were at 70% or more and 25 below 30%, some of them empty.
+The trigger region held 47% of cells at global placement, but the target
+density was 0.62, so the placer stopped with the units packed and holes
+between them. Repair, the tree and the repair after global routing then
+added 31% of cell area (161,586 um2 in the region at global placement,
+211,060 um2 after global routing) where the cells already stood. Run 34 sets
+the target to 0.52, just above the region's own use, and sizes the bands of
+strip B and the interpolator's region at 0.50, so that no region is fuller
+than the target. Nothing else changed. After global routing 33 bins are at
+70% or more and one below 30%, and the global route overflows by 1,909
+against 3,311, in strip A by 207 against 1,080.
+
+Run 35 takes the second step of the outline at 1.6 on top of run 34, sized
+from run 30's cuts through strip A, where the global route asked for up to
+549 of 520 free vertical tracks: strip A 37.72 um wider (253.92 um) for at
+most 90% of its tracks, so the core becomes 1,440.26 x 2,303.84 um and the die
+1,490.86 x 2,385.44 um (3,556,356 um2), 5.2% more die area than run 33 and
+11.4% more than the frozen outline. The extra height widens column R's gaps to 124.2 um. Its
+global route overflows by 976.
+
+Detailed routing on both global routes, with iterations 0 to 12 on 7 threads,
+shows why the earlier probes misled us. Iterations 1 and 2 route with the same
+costs, and the router raises its marker costs from iteration 3 on::
+
+    iteration      0       1       2       3       4      5      6      7
+    run 34    37,533  22,709  21,848  11,053   6,813  5,366
+    run 35    30,660  18,166  18,160   8,254   4,440  3,186  2,640  2,350
+
+The flow had stopped after iteration 1 since run 18, on the strength of
+the third iteration's small gain. It now runs iterations 0 to 12. Both probes
+were stopped to free the cores for the release run (run 34 after iteration 5,
+run 35 after iteration 7), so the tail of the curve beyond was not seen.
+
+Run 35's markers after iteration 5 lie at the south end of strip B (about
+1,120 in y 0 to 300 um) and over channel 1's two macros (about 420), where
+channel 1's word arrives, its acquisition unit starts and both of its banks
+are written; then at channel 0's acquisition unit in strip A (540 at y 1,300
+um). Run 34's lie in column R's lower gap, which holds channel 2's
+acquisition unit (about 1,060), over the south macro of column R (about 750),
+at the south end of strip B (about 880) and in strip A (about 1,500). The
+second step cleared strip A and the gaps of column R, but not strip B, whose
+width it leaves as it was. Since strip A's own overflow at the first step
+had already fallen to 207 with the density fix, the cut figures that sized
+run 35 overstated what strip A needs, and the step does not route either. So
+the outline stays at the first step, and run 35 stays on record as the
+second.
+
+==================================  =======  =======  =======
+figure                              run 33   run 34   run 35
+==================================  =======  =======  =======
+outline                             first    first    second
+                                    step     step     step
+global placement target             0.62     0.52     0.52
+bins of strip A at 70% or more      92       33       35
+placed WNS (ns)                     -0.061   +0.376   -0.315
+after the tree, WNS / hold ss (ns)  +0.262 / +0.230 / -0.118 /
+                                    +0.233   +0.222   +0.206
+after the tree, hold ff (ns)        +0.029   +0.041   +0.045
+total overflow before repair        3,311    1,909    976
+total overflow after repair         4,252    2,418    1,311
+markers before / after repair       2,691 /  1,589 /  636 /
+                                    3,395    2,013    857
+global route WNS (ns)               -0.931   -0.819   -0.987
+detailed route after iteration 1    35,566   22,709   18,166
+==================================  =======  =======  =======
+
+Runs 34 and 35 are the stages from floorplan to global route on commit
+edfbb9a with the changes above, 7 threads each, from run 33's synthesis.
+Run 35's bin count covers its wider strip A (270 bins). Not checked on
+either: the tree's skew and the clock slew, which the sign-off measures on
+the extracted route only.
+
+The ECO stage changed with this run. It repaired only nets that broke the
+antenna rule after its own route, and global routing repairs none while it
+overflows, so the first route's nets over the ratio were never repaired. It
+now repairs every one of them, and a route that ends worse than its input is
+refused in record mode (the routed database goes on unchanged, as on an
+unfinished route) instead of stopping the flow. It still runs only on a
+route without markers.
