@@ -1,5 +1,5 @@
-Runs 34 and 35: placement density, detailed-route iterations, a second outline step
-===================================================================================
+Runs 34 to 37: placement density, detailed-route iterations, trigger port buffers
+=================================================================================
 
 Run 33's detailed route left most of its markers in strip A, on met1, as
 shorts of one via's size between two signal nets (5,456 met1 shorts and 3,421
@@ -93,3 +93,41 @@ now repairs every one of them, and a route that ends worse than its input is
 refused in record mode (the routed database goes on unchanged, as on an
 unfinished route) instead of stopping the flow. It still runs only on a
 route without markers.
+
+Run 37: the trigger port buffers
+--------------------------------
+
+Run 34's strip B was packed to 90-100% in y 40 to 120 um, where channel 1's
+word arrives, against 60% above. Of the cell area there, 1,436 um2 were not
+channel 1's: 41 port buffers of ``trig_count`` and ``trig_flag`` and 38
+buf_16 wire buffers from the registers to them::
+
+    output26441  sky130_fd_sc_hd__buf_4  @663.32,40.8  A=net27925(wire27926@736,45)  X=trig_count[10]
+
+The trigger pins stand in the die margin at the east corners, beside column
+U, whose ends have no rows. ``buffer_ports`` puts each port buffer at its pin,
+the legalizer moves it to the nearest free row, which lies at the south end of
+strip B, 700 um west, and repair then buffers the wire from the register in
+strip A's end band to it. The place stage now puts each trigger port buffer
+beside the register that drives it, in the end bands of strip A, before
+repair, so that its wire runs along the die margin to the pin (86 buffers).
+Repair inserted 2,873 buffers where run 34 inserted 3,071.
+
+Run 37 is the stages from placement to global route on run 34's global
+placement, 2 threads, beside run 36 (below)::
+
+    run 34  Total  749229  367175  49.01%  6 / 10 / 1909
+    run 37  Total  749266  363503  48.51%  6 /  8 / 1552
+
+Strip B's vertical overflow fell from 294 to 121, and its south end from
+0.91-1.03 to 0.68-0.82 of its rows. Placed WNS (+0.376 ns), the tree's setup
+and hold (+0.230 ns, +0.221 ns at ss, +0.032 ns at ff) and the global route's
+WNS (-0.828 against -0.819 ns) stayed as in run 34. What is left lies over
+the south macro of column R (636 horizontal and 121 vertical units), on
+channel 1's settings from the sequencer and the repair buffers of its word,
+and in strip A (212).
+
+Run 36 was ``make signoff`` from a clean checkout of commit ab8f4e9, with the
+density of run 34 and the twelve iterations; it was stopped in global
+placement when run 37 had shown the port buffers' gain, so that the release
+run could carry it.

@@ -43,6 +43,8 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 33   release 1.0, a86ec9e        sign-off            -1.31     -53.07    -0.025  3,311       8,074   35.2%          16
 34   placement density 0.52      global route        +0.38     0.00      +0.22   1,909       --      35.2%          17
 35   second outline step         global route        -0.32     -1.85     +0.21   976         --      29.4%          17
+36   clean checkout, ab8f4e9     global placement    --        --        --      --          --      35.2%          17
+37   trigger port buffers        global route        +0.38     0.00      +0.22   1,552       --      35.2%          17
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -87,4 +89,6 @@ wider bands); figures as for runs 24 to 26. Run 33 is the release run,
 ``make signoff`` from a clean checkout on 14 threads; figures as for run 28.
 Runs 34 and 35 are experiments on commit edfbb9a with the placement density
 of run record 17 (run 35 also on the second outline step); figures as for
-runs 24 to 26.
+runs 24 to 26. Run 36 was stopped in global placement. Run 37 is the place,
+tree and route stages on run 34's global placement with the trigger port
+buffers beside their registers; figures as for runs 24 to 26.
