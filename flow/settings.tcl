@@ -276,8 +276,9 @@ set route_overflow record
 set congestion_iterations 10
 # Detailed routing stops after this many iterations (it runs iterations 0 to N), so that a congested
 # block still reaches sign-off in hours. Iterations 1 and 2 route with the same costs and gain little,
-# and the router's higher marker costs from iteration 3 on halve the count (run 34: 21,848 after
-# iteration 2, 11,053 after 3, 5,366 after 5).
+# and the router's higher marker costs from iteration 3 on halve the count (run 38: 20,418 after
+# iteration 2, 9,807 after 3, 2,004 after 10). Note that from iteration 8 on each iteration took 13
+# to 29 minutes on 14 threads, so the stage now takes about three hours on a route that overflows.
 set droute_iterations 12
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30

@@ -1,4 +1,4 @@
-Runs 34 to 37: placement density, detailed-route iterations, trigger port buffers
+Runs 34 to 38: placement density, detailed-route iterations, trigger port buffers
 =================================================================================
 
 Run 33's detailed route left most of its markers in strip A, on met1, as
@@ -131,3 +131,34 @@ Run 36 was ``make signoff`` from a clean checkout of commit ab8f4e9, with the
 density of run 34 and the twelve iterations; it was stopped in global
 placement when run 37 had shown the port buffers' gain, so that the release
 run could carry it.
+
+Run 38: make signoff with both fixes, stopped in detailed routing
+-----------------------------------------------------------------
+
+Run 38 is ``make signoff`` from a fresh clone of commit c075370 with an empty
+HOME, on 14 threads. Its stages up to global routing repeat run 37 exactly
+(1,552 before repair, 1,884 after, 1,659 markers after repair). Detailed
+routing ran iterations 0 to 10 in 119 minutes before the run was stopped,
+since the sign-off could not have finished in the session::
+
+    iteration     0       1       2      3      4      5      6      7      8      9      10
+    markers  34,863  22,128  20,418  9,807  5,704  4,290  3,603  3,259  2,968  2,683  2,004
+    minutes       4       4       4     11      6      6      8      6     13     28     29
+
+From iteration 8 on each iteration took 13 to 29 minutes, with the threads
+mostly idle on the few crowded places (iteration 10: 56 minutes of CPU in 29
+of elapsed time on 14 threads). The 2,004 markers of iteration 10 are
+met1 916, met2 222, met3 379 and met4 484 (105 of them short met4 segments
+over the macros). By place, 800 lie over the south macro of column R, 506 of
+them against the macro's own shapes, about 470 in column R's lower gap
+(channel 2's acquisition unit), 250 in strip A and 100 in strip B. The
+south end of strip B, with 1,120 markers in run 35 at iteration 5, now has
+about 60.
+
+The wires over the south macro are those that the global route left there:
+channel 1's decimation and pre-trigger settings from the sequencer in strip A
+(y 550 um) to the compare logic at the north end of channel 1's band in strip B
+(y 500 to 580 um), the repair buffers of channel 1's word, and the read select
+and rd_clk feeds of that macro's read registers in strip A. Not done in run
+38: the ECO stage, the hand-off views, the sign-off and the project's own
+checks, so run 33 stays the last run with a sign-off.

@@ -45,6 +45,7 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 35   second outline step         global route        -0.32     -1.85     +0.21   976         --      29.4%          17
 36   clean checkout, ab8f4e9     global placement    --        --        --      --          --      35.2%          17
 37   trigger port buffers        global route        +0.38     0.00      +0.22   1,552       --      35.2%          17
+38   clean checkout, c075370     detailed route      +0.38     0.00      +0.22   1,552       --      35.2%          17
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -91,4 +92,6 @@ Runs 34 and 35 are experiments on commit edfbb9a with the placement density
 of run record 17 (run 35 also on the second outline step); figures as for
 runs 24 to 26. Run 36 was stopped in global placement. Run 37 is the place,
 tree and route stages on run 34's global placement with the trigger port
-buffers beside their registers; figures as for runs 24 to 26.
+buffers beside their registers; figures as for runs 24 to 26. Run 38 is
+``make signoff`` from a clean checkout, stopped after iteration 10 of the
+detailed route with 2,004 router markers; figures as for runs 24 to 26.

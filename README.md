@@ -35,6 +35,18 @@ and a 170 ps clock slew at tt on one gated branch, both on the unfinished
 route, core_clk skew (0.797 ns against 0.6 ns, with channel 1's acquisition
 registers latest), and the die-area goal.
 
+Since release 1.0 the flow places at a density that spreads each unit over
+its region, puts the trigger outputs' port buffers beside their registers
+instead of in channel 1's rows, and runs the detailed route for iterations 0
+to 12 instead of 0 and 1 (run record 17). On the same outline the global
+route of run 38, `make signoff` from a clean checkout of commit c075370,
+overflows by 1,552 before repair (run 33: 3,311), and its detailed route
+reached 2,004 markers after iteration 10. That run was stopped there, before
+the sign-off, because the late iterations took up to 29 minutes each. What
+is left lies over the south macro of column R, in its lower gap and in strip
+A. Release 1.0 below therefore remains the last build with a sign-off, and
+the figures in this file are its figures.
+
 ## Release 1.0
 
 Release 1.0 is not signed off. It is commit a86ec9e, built by run 33: `make signoff` from a fresh
@@ -184,7 +196,7 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit b85b9cc with an empty HOME, `.ci/run` passed in 233 s.
+fresh clone of commit c075370 with an empty HOME, `.ci/run` passed in 220 s.
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
@@ -226,7 +238,9 @@ the pins. With the trigger pins in the east edge's corners it passes on runs
 project's own checks.
 
 `make signoff` from a clean checkout took 96 minutes on 14 threads in run 33
-(82 minutes on 12 threads in run 28), 28 of them in global placement.
+(82 minutes on 12 threads in run 28), 28 of them in global placement. With
+the detailed route now bounded at iteration 12 it takes about four hours,
+since iterations 0 to 10 alone took 119 minutes in run 38.
 
 ## Verification
 
