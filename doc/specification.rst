@@ -186,31 +186,35 @@ for 107% of its free met2 and 98% of its met4 while using 30% of its met3, and
 the demand that the strips could not take landed on the macros beside them (77%
 of the overflow).
 
-The outline therefore grew, at 1.6, by the step that the demand asks for.
-Column R's gaps must hold the acquisition units of channels 2 and 3 (19,600 um2
-each, at a band density of 0.55 with 4 um halos), which needs 96.6 um between
-the macros and sets the core's height. Within that height, column U's write
-gaps and its busiest read gap get 31.96 to 38.86 um each.
-The core is 1,402.54 x 2,244.00 um and the die 1,453.14 x 2,325.60 um, 6%
-more area than the frozen outline. With the 306,562 um2 of cells that the RTL
-has since run 24, the starting utilization is 35.2%.
+The outline therefore grew, at 1.6, by the steps that the demand asks for.
+The first step gave column R's gaps 96.6 um between the macros, room for the
+acquisition units of channels 2 and 3 (19,600 um2 each, at a band density of
+0.55 with 4 um halos), and column U's write gaps and its busiest read gap
+31.96 to 38.86 um each. Every net that crosses column R also passes through a
+gap or a die margin, and once the crossing buffers stood at the gaps (run
+record 18) the lower gap carried 330 nets to or across it beside channel 2's
+unit and overflowed most. The second step widens strip A by 37.72 um and the
+gaps of column R to 124.2 um. The core is 1,440.26 x 2,303.84 um and the die
+1,490.86 x 2,385.44 um, 11.4% more area than the frozen outline. With the
+306,562 um2 of cells that the RTL has since run 24, the starting utilization
+is 29.4%.
 
 The core has one column of three rotated macros (R) and one column of five
 flat macros (U), against the core's east edge. Two flat macros side by side
 need 1,366.2 um, and three columns of rotated macros leave too little width
-between them. The 302.9 um left over form two strips of logic, each the full
+between them. The 340.6 um left over form two strips of logic, each the full
 height of the core:
 
 =========  ==========  =============================================================
 part       width (um)  contents
 =========  ==========  =============================================================
-strip A    236.9       trigger path of the four channels (input register, compare,
+strip A    253.9       trigger path of the four channels (input register, compare,
                        hysteresis, qualifiers, history, register slice), channel 0's
                        acquisition unit, sequencer, AXI slave and register bus at the
                        south end, the interpolator at the north end
-column R   416.5       three rotated macros, 96.6 um apart, with the acquisition
+column R   416.5       three rotated macros, 124.2 um apart, with the acquisition
                        units of channels 2 and 3 in its two gaps
-strip B    66.0        channel 1's acquisition unit at the south end, the readout at
+strip B    86.7        channel 1's acquisition unit at the south end, the readout at
                        the north end, the write ports of column U
 column U   683.1       five flat macros in pairs, gaps of 25.06, 31.96, 38.86 and
                        31.96 um from the south
@@ -283,6 +287,16 @@ in the die margin to the pins in the corners. The 64 history registers that
 drive channel 1's word stand in the same south band, and the word's registers
 in a band of 16 rows at the south end of strip B, so that the word crosses in
 the die margin below column R.
+
+Column R has no free horizontal track over its macros, so every net that
+crosses it must pass through a die margin or one of its two gaps. Repair and
+the clock tree put their buffers on the straight line between a net's ends,
+and a net driven from beside a macro was routed straight over it. After each
+repair of placement, the clock tree and global routing, every repair buffer
+that stands beside a macro of column R and drives or receives a net across it
+is therefore moved to the mouth of the crossing nearest the net's ends, on its
+own side, and legalized there. Clock drivers whose heads lie across column R
+from their root stand at such a mouth as well (run record 18).
 
 dout1 may drive only 27.6 fF in the SRAM's Liberty view, which is too little
 for a long wire. The floorplan script therefore places the read registers of

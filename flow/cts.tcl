@@ -180,6 +180,31 @@ proc add_heads {clock tag group} {
     return $names
 }
 
+# A driver whose heads lie across column R from the root stands at the mouth of the nearest crossing
+# on their side, because its input or output net otherwise ran straight over a macro (run 38: rd_clk
+# to the read gates of the south macro, and core_clk from the west pin to strip B over the middle one).
+lassign [column_crossings $block] crossing_west crossing_east crossing_mouths
+set beside_column [ord::microns_to_dbu 10]
+proc crossing_mouth {from to} {
+    global crossing_mouths
+    set best ""
+    foreach mouth $crossing_mouths {
+        set cost [expr {abs($from - $mouth) + abs($to - $mouth)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $mouth
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+proc crossing_side {x} {
+    global crossing_west crossing_east beside_column
+    if {$x < $crossing_west} { return [expr {$crossing_west - $beside_column}] }
+    if {$x > $crossing_east} { return [expr {$crossing_east + $beside_column}] }
+    return [expr {int($x)}]
+}
+
 # Spine drivers
 # For a root in the middle of its strip, the heads are cut by height into runs, and each run's
 # driver stands next to the root, so that the root drives only these and each run carries its own
@@ -188,7 +213,7 @@ proc add_heads {clock tag group} {
 # compact groups of heads, and their drivers are chained down the strip below the root, so that no
 # net spans the whole strip.
 proc add_runs {clock tag names root_net x y chained} {
-    global block spine_heads spine_span spine_reach spine_buffers
+    global block spine_heads spine_span spine_reach spine_buffers crossing_west
     set points [lmap name $names { list {*}[centre [$block findInst $name]] $name }]
     if {$chained} {
         set runs [lsort -integer -index 0 [lmap run [groups $points [ord::microns_to_dbu $spine_span]] {
@@ -206,19 +231,36 @@ proc add_runs {clock tag names root_net x y chained} {
     set reach [ord::microns_to_dbu $spine_reach]
     set spines {}
     set input $root_net
+    set previous_y $y
     foreach run $runs {
         set name ${clock}_spine_$tag[llength $spines]
         set distances [lsort -integer -index 0 [lmap point $run { list [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}] {*}$point }]]
         set beside [expr {$x + [ord::microns_to_dbu [expr {10 * [llength [$root_net getITerms]]}]]}]
         if {$chained} {
-            set net [add_trunk $name $master $x [expr {int([mean [lmap point $run { lindex $point 1 }]])}] $input]
+            set run_x [mean [lmap point $run { lindex $point 0 }]]
+            set run_y [expr {int([mean [lmap point $run { lindex $point 1 }]])}]
+            if {($x < $crossing_west) != ($run_x < $crossing_west)} {
+                lassign [crossing_mouth $previous_y $run_y] run_y
+                set net [add_trunk $name $master [crossing_side $run_x] $run_y $input]
+            } else {
+                set net [add_trunk $name $master $x $run_y $input]
+            }
             set input $net
-        } elseif {[lindex $distances end 0] > $reach} {
-            set feed [add_trunk ${name}_feed $master $beside $y $root_net]
-            set net [add_trunk $name $master {*}[lrange [lindex $distances 0] 1 2] $feed]
-            lappend spines ${name}_feed
+            set previous_y $run_y
         } else {
-            set net [add_trunk $name $master $beside $y $root_net]
+            set run_x [mean [lmap point $run { lindex $point 0 }]]
+            set run_y [mean [lmap point $run { lindex $point 1 }]]
+            set start [list $beside $y]
+            if {($x < $crossing_west) != ($run_x < $crossing_west)} {
+                set start [list [crossing_side $run_x] [crossing_mouth $y $run_y]]
+            }
+            if {[lindex $distances end 0] > $reach} {
+                set feed [add_trunk ${name}_feed $master {*}$start $root_net]
+                set net [add_trunk $name $master {*}[lrange [lindex $distances 0] 1 2] $feed]
+                lappend spines ${name}_feed
+            } else {
+                set net [add_trunk $name $master {*}$start $root_net]
+            }
         }
         foreach point $run { [[$block findInst [lindex $point 2]] findITerm A] connect $net }
         lappend spines $name
@@ -547,6 +589,7 @@ report_cts -out_file $out/reports/5_cts_buffers.rpt
 # Setup and hold
 set_dont_use [concat $dont_use_cells $clock_buffer_cells $clock_inverter_cells]
 repair_timing -setup -setup_margin [dict get $setup_margins cts]
+move_crossing_buffers [ord::get_db_block]
 repair_timing -hold -hold_margin $hold_margin
 
 # Legal placement

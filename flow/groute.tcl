@@ -47,6 +47,7 @@ if {[overflow_markers $congestion_report] == 0} {
     global_route -start_incremental
     repair_electrical
     repair_timing -setup -setup_margin [dict get $setup_margins groute]
+    move_crossing_buffers [ord::get_db_block]
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement -max_displacement $legalize_displacement
     check_placement
@@ -59,6 +60,7 @@ if {[overflow_markers $congestion_report] == 0} {
     estimate_parasitics -placement
     repair_electrical
     repair_timing -setup -setup_margin [dict get $setup_margins groute]
+    move_crossing_buffers [ord::get_db_block]
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement -max_displacement $legalize_displacement
     check_placement

@@ -37,6 +37,9 @@ repair_electrical
 # Setup
 repair_timing -setup -setup_margin [dict get $setup_margins place]
 
+# Repair buffers to the crossings of column R
+move_crossing_buffers [ord::get_db_block]
+
 # Unit regions
 # They hold each unit's cells through global placement and repair. The legalizer's region handling
 # crashed on them (signal 11 in its group placement), so they go before legalization, and the read
@@ -69,6 +72,7 @@ detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [dict get $setup_margins place]
 remove_rebuffer_chains [ord::get_db_block]
+move_crossing_buffers [ord::get_db_block]
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 check_placement

@@ -150,16 +150,19 @@ set vertical_pin_layer met2
 # Outline
 # RTL freeze fixed the outline from the frozen netlist (317,303 um2 of cells) at the 46% starting
 # utilization: core 1,361.60 x 2,178.72 um, die 1,412.20 x 2,260.32 um. Three floorplans at that
-# outline overflowed in global routing (runs 4 and 5, runs 6 to 23, run 24), so it grows by the step
-# that the measured demand asks for, at 1.6. Column R's gaps must hold the acquisition units of
-# channels 2 and 3 (19,600 um2 each at the band density of 0.55, 96.6 um between the macros' halos),
-# which sets the core's height, and column U's write gaps and its busiest read gap take 31.96 to
-# 38.86 um each within it. The die adds 25.3 um east and west and 40.8 um north and south.
-set core_size {1402.54 2244.00}
-set die_size {1453.14 2325.60}
+# outline overflowed in global routing (runs 4 and 5, runs 6 to 23, run 24), so it grows by the steps
+# that the measured demand asks for, at 1.6. The first step gave column R's gaps 96.6 um between the
+# macros, room for the acquisition units of channels 2 and 3 (19,600 um2 each at a band density of
+# 0.55). Each gap also carries every net that crosses the column near it, and with the crossing
+# buffers of run record 18 the lower gap carried 330 nets to or across it and overflowed most (run
+# 39). The second step widens strip A by 37.72 um and the gaps to 124.2 um (runs 35 and 42). Column
+# U's write gaps and its busiest read gap take 31.96 to 38.86 um each. The die adds 25.3 um east and
+# west and 40.8 um north and south.
+set core_size {1440.26 2303.84}
+set die_size {1490.86 2385.44}
 set macro_halo 4.0
 set tap_distance 14
-set west_strip 216.2
+set west_strip 253.92
 set east_strip 0.0
 set top_edge_pitch 6.9
 set top_edge_offset 0.8
@@ -217,6 +220,84 @@ set end_band_rows {south_a 10 south_b 16 north_a 8}
 # the global route overflowed by 1,909 against 3,311 (run 34).
 set place_density 0.52
 
+# Buffers on nets across column R
+# Column R has no free horizontal track over its macros, so a net crosses it only in the die margins
+# and the two gaps. Repair buffers a long net on the straight line between its ends, and a buffer
+# that drove a net across the column stood beside a macro, with its net routed straight over the
+# macro (run 38: 750 of 1,659 overflow markers over the south macro, mostly channel 1's word and
+# settings). Each repair buffer on such a net is moved to the mouth of the crossing nearest its ends,
+# on its own side, and the legalizer then finds it a row there.
+proc column_crossings {block} {
+    global macro_slots macro_halo
+    set boxes {}
+    dict for {name slot} $macro_slots {
+        if {[lindex $slot 0] eq "R"} { lappend boxes [[$block findInst $name] getBBox] }
+    }
+    set boxes [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $boxes]
+    set row [[[lindex [$block getRows] 0] getBBox] dy]
+    set core [$block getCoreArea]
+    set mouths [list [expr {[$core yMin] + $row}]]
+    for {set index 1} {$index < [llength $boxes]} {incr index} {
+        lappend mouths [expr {([[lindex $boxes [expr {$index - 1}]] yMax] + [[lindex $boxes $index] yMin]) / 2}]
+    }
+    lappend mouths [expr {[$core yMax] - 2 * $row}]
+    set halo [ord::microns_to_dbu $macro_halo]
+    return [list [expr {[[lindex $boxes 0] xMin] - $halo}] [expr {[[lindex $boxes 0] xMax] + $halo}] $mouths \
+        [lmap box $boxes { list [$box yMin] [$box yMax] }]]
+}
+
+proc repair_buffer {inst} {
+    return [expr {[regexp {(^|/)(wire|load_slew|max_cap|rebuffer|split)[0-9]+$} [$inst getName]] \
+        && [regexp {^sky130_fd_sc_hd__buf_} [[$inst getMaster] getName]]}]
+}
+
+proc move_crossing_buffers {block} {
+    lassign [column_crossings $block] west east mouths spans
+    set gap [ord::microns_to_dbu 2]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set pins {}
+        set heights [dict create west {} east {}]
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {$x < $west} {
+                set side west
+            } elseif {$x > $east} {
+                set side east
+            } else continue
+            lappend pins [list $side $y [$iterm getInst]]
+            dict lappend heights $side $y
+        }
+        if {![llength [dict get $heights west]] || ![llength [dict get $heights east]]} continue
+
+        set west_y [expr {[tcl::mathop::+ {*}[dict get $heights west]] / [llength [dict get $heights west]]}]
+        set east_y [expr {[tcl::mathop::+ {*}[dict get $heights east]] / [llength [dict get $heights east]]}]
+        set best ""
+        foreach mouth $mouths {
+            set cost [expr {abs($west_y - $mouth) + abs($east_y - $mouth)}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $mouth
+                set best_cost $cost
+            }
+        }
+
+        foreach pin $pins {
+            lassign $pin side y inst
+            if {![repair_buffer $inst]} continue
+            set beside 0
+            foreach span $spans {
+                lassign $span low high
+                if {$y > $low && $y < $high} { set beside 1 }
+            }
+            if {!$beside} continue
+            set x [expr {$side eq "west" ? $west - [[$inst getMaster] getWidth] - $gap : $east + $gap}]
+            $inst setLocation $x $best
+            incr moved
+        }
+    }
+    puts "crossings: $moved repair buffers moved to the crossings of column R"
+}
 # Setup margins by stage
 # Placement, the clock tree and global routing each repair setup to their own margin, and the routed
 # slack of the worst endpoints must land within that margin of each stage's estimate.
