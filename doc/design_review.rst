@@ -256,7 +256,10 @@ CL-4   units split across macros: 78% of the           serious   one region per 
        overflow over the macros, channel 2's word                acquisition units of channels 2 and 3 in column    over column R (run 21: 17,082);
        straight across column R                                  R's gaps, channel 1's beside its banks; sample     run 33: 1,611 inside macros
                                                                  pins at each word's crossing; the words that pass  after the end bands (run
-                                                                 round an end of column R held in end bands         record 15), open
+                                                                 round an end of column R held in end bands;        record 15); run 38: 750 over
+                                                                 repair buffers and clock drivers of nets across    the south macro; run 42: 128
+                                                                 column R moved to the crossings' mouths            in all of column R (run record
+                                                                                                                    18), open
 CL-5   RTL crossings: one word dominating a cut        serious   the window bus narrowed to the eight samples the   commits of this closure; bench,
        (the window chain, 128 of the 175 nets                    taps read, and its chain put in floorplan order    coverage and mutants pass
        between channels 2 and 3)                                 (channels 1, 2, 0, 3)

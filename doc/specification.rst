@@ -192,7 +192,7 @@ acquisition units of channels 2 and 3 (19,600 um2 each, at a band density of
 0.55 with 4 um halos), and column U's write gaps and its busiest read gap
 31.96 to 38.86 um each. Every net that crosses column R also passes through a
 gap or a die margin, and once the crossing buffers stood at the gaps (run
-record 18) the lower gap carried 330 nets to or across it beside channel 2's
+record 18) the lower gap carried 326 nets to or across it beside channel 2's
 unit and overflowed most. The second step widens strip A by 37.72 um and the
 gaps of column R to 124.2 um. The core is 1,440.26 x 2,303.84 um and the die
 1,490.86 x 2,385.44 um, 11.4% more area than the frozen outline. With the

@@ -154,7 +154,7 @@ set vertical_pin_layer met2
 # that the measured demand asks for, at 1.6. The first step gave column R's gaps 96.6 um between the
 # macros, room for the acquisition units of channels 2 and 3 (19,600 um2 each at a band density of
 # 0.55). Each gap also carries every net that crosses the column near it, and with the crossing
-# buffers of run record 18 the lower gap carried 330 nets to or across it and overflowed most (run
+# buffers of run record 18 the lower gap carried 326 nets to or across it and overflowed most (run
 # 39). The second step widens strip A by 37.72 um and the gaps to 124.2 um (runs 35 and 42). Column
 # U's write gaps and its busiest read gap take 31.96 to 38.86 um each. The die adds 25.3 um east and
 # west and 40.8 um north and south.

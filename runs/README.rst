@@ -46,6 +46,10 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 36   clean checkout, ab8f4e9     global placement    --        --        --      --          --      35.2%          17
 37   trigger port buffers        global route        +0.38     0.00      +0.22   1,552       --      35.2%          17
 38   clean checkout, c075370     detailed route      +0.38     0.00      +0.22   1,552       --      35.2%          17
+39   crossing buffers            global route        +0.38     0.00      +0.06   1,043       --      35.2%          18
+40   crossing clock drivers      global route        +0.38     0.00      +0.05   1,341       --      35.2%          18
+41   units of gaps in strip B    global route        -0.15     -0.28     +0.19   4,054       --      35.2%          18
+42   second step, crossings      global route        -0.32     -1.83     +0.16   548         --      29.4%          18
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -95,3 +99,7 @@ tree and route stages on run 34's global placement with the trigger port
 buffers beside their registers; figures as for runs 24 to 26. Run 38 is
 ``make signoff`` from a clean checkout, stopped after iteration 10 of the
 detailed route with 2,004 router markers; figures as for runs 24 to 26.
+Runs 39 to 42 are experiments on the crossings of column R of run record 18:
+run 39 from run 38's global placement, run 40 from run 38's placement, run
+41 from the floorplan and run 42 from run 35's global placement; figures as
+for runs 24 to 26.

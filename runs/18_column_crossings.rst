@@ -1,0 +1,80 @@
+Runs 39 to 43: crossings of column R and the second outline step
+================================================================
+
+Run 38's global route left 750 of its 1,659 overflow markers over the south
+macro of column R, each with a capacity of zero. The macro covers met1 to
+met3 completely, so no horizontal wire may pass over it, and a net that
+crosses the column must use the die margin below or above it or one of its
+two gaps. Of the 215 nets with pins in both strip A and strip B, 133 had all
+their pins south of the lower gap: channel 1's word (64 nets), the trigger
+count and flag (41, which run in the south margin as planned), channel 1's
+settings from the sequencer (24) and the rd_clk run of the south macro's
+read gates. Repair had buffered each of the long ones on the
+straight line between its ends, so channel 1's word buffers stood in strip A
+up to 190 um north of the band meant for them, and the router took the
+straight line over the macro. The clock tree did the same: the driver of
+the rd_clk run for the south macro's read gates stood in strip B, and the
+drivers of core_clk's strip B runs stood beside the west pin, at the height
+of the middle macro.
+
+After each repair of placement, the clock tree and global routing, the flow
+now moves every repair buffer that stands beside a macro of column R and
+drives or receives a net across it to the mouth of the crossing nearest the
+net's ends, on its own side, and legalizes it there (143 buffers after
+placement in run 39). A clock driver whose heads lie across column R from its
+root stands at such a mouth as well. The crossings then appear in the
+placement estimate and the global router's first topology, instead of as
+detours found later.
+
+=====================================  ========  ========  ========  ========
+figure                                 run 38    run 40    run 39    run 42
+=====================================  ========  ========  ========  ========
+outline                                first     first     first     second
+crossing buffers at placement          no        no        yes       yes
+crossing clock drivers and buffers     no        yes       yes       yes
+after the tree and global route
+placed WNS (ns)                        +0.376    +0.376    +0.376    -0.315
+after the tree, WNS / hold ss (ns)     +0.230 /  +0.235 /  +0.235 /  -0.059 /
+                                       +0.221    +0.054    +0.055    +0.164
+after the tree, hold ff (ns)           +0.032    +0.034    +0.030    +0.031
+total overflow before repair           1,552     1,341     1,043     548
+total overflow after repair            1,884     1,404     1,440     674
+markers after repair                   1,659     1,220     1,264     527
+global route WNS / hold ff (ns)        -0.828 /  -1.020 /  -0.790 /  -0.762 /
+                                       +0.042    -0.019    -0.030    +0.037
+=====================================  ========  ========  ========  ========
+
+Runs 39 and 40 moved the buffers after the hold repair of the tree and
+global-route stages, which left hold at ff slightly negative after global
+routing. The flow now moves them before the hold repair, as in run 42.
+
+Run 39's remaining overflow sat in column R's lower gap (240 horizontal
+markers at y 700 to 900 um). The gap holds channel 2's acquisition unit in
+88.6 um of rows, and with the crossings moved there it carried 326 nets to or
+across it: 171 to strip A only (channel 2's word, settings, the read chain of
+the south macro), 133 to strip B only (channel 2's write data and addresses),
+9 to both and 13 across it. Its detailed route, probed on 6 threads, had 34,423, 20,460, 20,320
+and 8,980 markers after iterations 0 to 3 (run 38: 34,863, 22,128, 20,418
+and 9,807). The probe was then stopped to free the cores.
+
+Run 41 tried to empty the gaps instead, with the acquisition units of
+channels 2 and 3 in bands of strip B centred on their write clocks and their
+words' gaps. Strip B, 78.7 um of rows wide, could not carry their vertical
+wiring, and the global route overflowed by 4,054 before repair, mostly
+vertically in strip B and over the macros on either side. It is not taken.
+
+Run 42 takes the second outline step of run 35 (strip A 253.92 um, column R's
+gaps 124.2 um, die 1,490.86 x 2,385.44 um) with the crossings. Its global
+route overflows by 548 before repair, against 976 for run 35 without the
+crossings. What is left lies at the south end, where channel 1's word rises
+from the margin through strip B to its peak detector (166 vertical markers
+in strip B and over the south macro of column U at y 100 to 200 um).
+
+Run 43 is ``make signoff`` from a clean checkout of commit 863398d on 14
+threads, which carries both changes.
+
+Runs 39, 40 and 42 started from the global placement of runs 38 and 35 and
+ran the place, tree and global-route stages on 6, 4 and 8 threads; run 41 ran
+from the floorplan on 4 threads. All four used run 38's synthesis. Figures are
+the stages' own reports. Not checked in these runs: detailed routing beyond
+the probes named here, and anything after it.

@@ -38,14 +38,15 @@ registers latest), and the die-area goal.
 Since release 1.0 the flow places at a density that spreads each unit over
 its region, puts the trigger outputs' port buffers beside their registers
 instead of in channel 1's rows, and runs the detailed route for iterations 0
-to 12 instead of 0 and 1 (run record 17). On the same outline the global
-route of run 38, `make signoff` from a clean checkout of commit c075370,
-overflows by 1,552 before repair (run 33: 3,311), and its detailed route
-reached 2,004 markers after iteration 10. That run was stopped there, before
-the sign-off, because the late iterations took up to 29 minutes each. What
-is left lies over the south macro of column R, in its lower gap and in strip
-A. Release 1.0 below therefore remains the last build with a sign-off, and
-the figures in this file are its figures.
+to 12 instead of 0 and 1 (run record 17). Run 38, `make signoff` from a clean
+checkout of commit c075370, overflowed by 1,552 before repair (run 33:
+3,311), and its detailed route reached 2,004 markers after iteration 10,
+most of them over the south macro of column R and in its lower gap. The
+flow now moves the buffers and clock drivers of nets across column R to the
+crossings' mouths, and the outline takes its second step (run record 18).
+On run 35's global placement this overflows by 548 before repair (run 42).
+Release 1.0 below remains the last build with a sign-off, and the figures in
+this file are its figures.
 
 ## Release 1.0
 
@@ -150,13 +151,18 @@ They bring the synthesized area to 306,562 um2.
 Three floorplans at the frozen outline overflowed in global routing: the 3 x
 3 grid (runs 4 and 5), the two macro columns with full-height strips (runs 6
 to 23) and the third floorplan (run 24, 23,829). So the outline grew at 1.6
-by the step that the measured demand asks for, once, to a core of 1,402.54 x
-2,244.00 um and a die of 1,453.14 x 2,325.60 um, 6% more area: column R's
-gaps hold the acquisition units of channels 2 and 3, and column U's gaps get
-31.96 to 38.86 um (the specification's Floorplan section, and
-runs/12_third_floorplan.rst). The lock's die-area goal of 3,192,024 um2 is
-therefore missed (3,379,422 um2), and the starting utilization is 35.2%. The
-block is to be closed on this outline.
+by the steps that the measured demand asks for. The first step (runs 25 to
+38) gave a core of 1,402.54 x 2,244.00 um and a die of 1,453.14 x 2,325.60
+um: column R's gaps hold the acquisition units of channels 2 and 3, and
+column U's gaps get 31.96 to 38.86 um. Every net across column R passes
+through a gap or a die margin, and the lower gap, with 326 nets to or across
+it beside channel 2's unit, overflowed most (run 39). The second step (from
+run 42) widens strip A by 37.72 um and column R's gaps to 124.2 um, for a
+core of 1,440.26 x 2,303.84 um and a die of 1,490.86 x 2,385.44 um (the
+specification's Floorplan section, runs/12_third_floorplan.rst and
+runs/18_column_crossings.rst). The lock's die-area goal of 3,192,024 um2 is
+therefore missed (3,556,356 um2), and the starting utilization is 29.4%.
+Release 1.0 below was built on the first step.
 
 ## Layout of the repository
 
@@ -196,7 +202,7 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit c075370 with an empty HOME, `.ci/run` passed in 220 s.
+fresh clone of commit 863398d with an empty HOME, `.ci/run` passed in 216 s.
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
