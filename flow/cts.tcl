@@ -405,7 +405,7 @@ puts "cts: $removed taps taken out"
 # is measured on legal positions, and before repair, because legalizing them together with the
 # repair's buffers in this dense placement undid most of the setup repair.
 foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_cells 1
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 

@@ -215,9 +215,9 @@ foreach round {1 2} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
-    set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+    pad_cells 1
     detailed_placement -max_displacement $legalize_displacement
-    set_placement_padding -masters [lindex $tie_cell 0] -left 0 -right 0
+    pad_cells 0
     foreach inst $held { $inst setPlacementStatus PLACED }
 
     set edited [edited_cells $block $cells]

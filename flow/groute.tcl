@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_cells 1
 
 proc overflow_markers {path} {
     set markers 0

@@ -10,7 +10,7 @@ foreach region [[ord::get_db_block] getRegions] {
     }
 }
 
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_cells 1
 detailed_placement
 check_placement
 

@@ -65,7 +65,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Legal placement
 # A few cells may still have to move far, off the macros, so the legalizer may move a cell further
 # than its default.
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_cells 1
 detailed_placement -max_displacement {1500 300}
 
 # Legalization moves cells, so setup is repaired once more on the legal placement.

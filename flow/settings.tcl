@@ -220,6 +220,17 @@ set end_band_rows {south_a 10 south_b 16 north_a 8}
 # the global route overflowed by 1,909 against 3,311 (run 34).
 set place_density 0.52
 
+# Cell padding in legalization
+# Ties keep a site free on each side. So do the cells whose pins the detailed router could not reach
+# beside a neighbour: after iteration 3 of run 42's detailed route there were 6.6 met1 markers per
+# a222oi_1, 2.0 per a221oi_1, 1.2 per o2bb2ai_1 and 1.1 per a22oi_1, against 0.5 or fewer for every
+# other cell.
+set padded_cells {sky130_fd_sc_hd__a222oi_1 sky130_fd_sc_hd__a221oi_1 sky130_fd_sc_hd__o2bb2ai_1 sky130_fd_sc_hd__a22oi_1}
+proc pad_cells {sites} {
+    global tie_cell padded_cells
+    set_placement_padding -masters [concat [lindex $tie_cell 0] $padded_cells] -left $sites -right $sites
+}
+
 # Buffers on nets across column R
 # Column R has no free horizontal track over its macros, so a net crosses it only in the die margins
 # and the two gaps. Repair buffers a long net on the straight line between its ends, and a buffer

@@ -67,8 +67,17 @@ Run 42 takes the second outline step of run 35 (strip A 253.92 um, column R's
 gaps 124.2 um, die 1,490.86 x 2,385.44 um) with the crossings. Its global
 route overflows by 548 before repair, against 976 for run 35 without the
 crossings. What is left lies at the south end, where channel 1's word rises
-from the margin through strip B to its peak detector (166 vertical markers
-in strip B and over the south macro of column U at y 100 to 200 um).
+from the margin through strip B to its peak detector, and channel 1's write
+data runs down the east side of strip B to the south edge of column U's
+south macro (166 vertical markers in strip B and over that macro at y 100 to
+200 um). Its detailed route, probed on 8 threads, had 28,118, 17,464, 17,046
+and 6,603 markers after iterations 0 to 3, a third fewer than run 38 at
+iteration 3, and the probe was then stopped to free the cores. Of the 5,181
+met1 markers after iteration 3, 1,717 stood on the 262 a222oi_1 cells (6.6
+per cell) and 338 on the 167 a221oi_1 cells, against 0.5 or fewer per cell
+for every cell other than these, o2bb2ai_1 and a22oi_1. They cluster in the
+peak detectors' select muxes (strip A at y 1,300 um for channel 0, strip B at
+y 200 to 300 um for channel 1) and the sequencer's read mux.
 
 Run 43 is ``make signoff`` from a clean checkout of commit 863398d on 14
 threads, which carries both changes.
