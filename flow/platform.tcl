@@ -79,6 +79,9 @@ dict for {name body} $cells {
 
 # Cells that synthesis may not map to
 # Flops without a scan twin, latches, tristates and the cells kept for the tree, hold and fill stay out of the logic.
+# The a222oi_1 carried a third of the detailed router's met1 markers, 2.0 per cell after iteration 5
+# with a free site on each side (run 44), against 0.2 or fewer for every other cell but one.
+set unroutable_cells {sky130_fd_sc_hd__a222oi_1}
 set synth_dont_use $dont_use
 dict for {name body} $cells {
     if {$name in $dont_use} continue
@@ -86,6 +89,7 @@ dict for {name body} $cells {
     if {[is_flop $body] && ![dict exists $scan_pairs $name]} { set keep 0 }
     if {[regexp {\mlatch \(} $body] || [regexp {three_state} $body]} { set keep 0 }
     if {[regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|conb|diode|decap|fill|tap\w*)_\d+$} $name]} { set keep 0 }
+    if {$name in $unroutable_cells} { set keep 0 }
     if {!$keep} { lappend synth_dont_use $name }
 }
 
