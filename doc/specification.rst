@@ -196,8 +196,9 @@ record 18) the lower gap carried 326 nets to or across it beside channel 2's
 unit and overflowed most. The second step widens strip A by 37.72 um and the
 gaps of column R to 124.2 um. The core is 1,440.26 x 2,303.84 um and the die
 1,490.86 x 2,385.44 um, 11.4% more area than the frozen outline. With the
-306,562 um2 of cells that the RTL has since run 24, the starting utilization
-is 29.4%.
+306,996 um2 of cells that synthesis now makes of the RTL, the starting
+utilization is 29.5%. Synthesis leaves out the a222oi_1, whose pins the
+detailed router could not reach beside its neighbours (run record 18).
 
 The core has one column of three rotated macros (R) and one column of five
 flat macros (U), against the core's east edge. Two flat macros side by side

@@ -1,5 +1,5 @@
-Runs 39 to 43: crossings of column R and the second outline step
-================================================================
+Runs 39 to 46: crossings of column R, the second outline step and pin access
+============================================================================
 
 Run 38's global route left 750 of its 1,659 overflow markers over the south
 macro of column R, each with a capacity of zero. The macro covers met1 to
@@ -80,10 +80,36 @@ peak detectors' select muxes (strip A at y 1,300 um for channel 0, strip B at
 y 200 to 300 um for channel 1) and the sequencer's read mux.
 
 Run 43 is ``make signoff`` from a clean checkout of commit 863398d on 14
-threads, which carries both changes.
+threads, which carries both changes. Its global placement and every stage up
+to the detailed route gave exactly run 42's figures, and its detailed route
+had 28,118, 17,464, 17,046, 6,603 and 3,560 markers after iterations 0 to 4.
+It was stopped there to take the next change.
 
-Runs 39, 40 and 42 started from the global placement of runs 38 and 35 and
-ran the place, tree and global-route stages on 6, 4 and 8 threads; run 41 ran
-from the floorplan on 4 threads. All four used run 38's synthesis. Figures are
+Run 44 repeats run 42 from the same global placement, with legalization
+keeping a free site on each side of the a222oi_1, a221oi_1, o2bb2ai_1 and
+a22oi_1 cells, as it already did for the ties. The global route is as before
+(535 before repair, 682 after), and the detailed route had fewer markers from
+iteration 1 on::
+
+    iteration      0       1       2       3       4       5
+    run 43    28,118  17,464  17,046   6,603   3,560
+    run 44    27,796  15,906  16,443   5,813   2,624   1,529
+
+Per cell, the padding took the a22oi_1 from 1.1 to 0.5 met1 markers after
+iteration 3 and the a221oi_1 from 2.0 to 0.9, but the a222oi_1 only from 6.6
+to 5.4. After iteration 5 the a222oi_1 still carried 531 of the 1,040 met1
+markers (2.0 per cell), against 0.2 or fewer for every other cell but the 30
+a211o_1 (1.0). Synthesis therefore leaves it out. ABC maps those muxes to
+306 more a22oi_1 and 31 more a221oi_1, and the cell area grows from 306,562
+to 306,996 um2. Run 45, ``make signoff`` of commit 7cce284 (the padding), was
+stopped in global placement to take this change, and run 46 is ``make
+signoff`` from a clean checkout of commit 99f3079, which has both.
+
+Run 44's placed WNS is -0.556 ns against -0.315 ns without the padding, since
+legalization moves more cells, and after the tree it is +0.091 ns.
+
+Runs 39, 40, 42 and 44 started from the global placement of runs 38 and 35
+and ran the place, tree and global-route stages on 6, 4, 8 and 8 threads; run
+41 ran from the floorplan on 4 threads. All five used run 38's synthesis. Figures are
 the stages' own reports. Not checked in these runs: detailed routing beyond
 the probes named here, and anything after it.

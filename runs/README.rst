@@ -50,6 +50,9 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 40   crossing clock drivers      global route        +0.38     0.00      +0.05   1,341       --      35.2%          18
 41   units of gaps in strip B    global route        -0.15     -0.28     +0.19   4,054       --      35.2%          18
 42   second step, crossings      global route        -0.32     -1.83     +0.16   548         --      29.4%          18
+43   clean checkout, 863398d     detailed route      -0.32     -1.83     +0.16   548         --      29.4%          18
+44   cell padding                global route        -0.56     -3.60     +0.16   535         --      29.4%          18
+45   clean checkout, 7cce284     global placement    --        --        --      --          --      29.4%          18
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -101,5 +104,8 @@ buffers beside their registers; figures as for runs 24 to 26. Run 38 is
 detailed route with 2,004 router markers; figures as for runs 24 to 26.
 Runs 39 to 42 are experiments on the crossings of column R of run record 18:
 run 39 from run 38's global placement, run 40 from run 38's placement, run
-41 from the floorplan and run 42 from run 35's global placement; figures as
-for runs 24 to 26.
+41 from the floorplan and run 42 from run 35's global placement, and run 44
+repeats run 42 with the cell padding; figures as for runs 24 to 26. Run 43 is
+``make signoff`` from a clean checkout, stopped after iteration 4 of the
+detailed route (3,560 markers), and run 45 one stopped in global placement;
+figures as for runs 24 to 26.

@@ -144,7 +144,8 @@ its report in the commit and in the run record (runs/12_third_floorplan.rst):
 | window bus narrowed to the eight samples the taps read | half of the bus drove nothing, 64 of the 128 nets of the longest unit pair in run 21's routing demand | 36120a7 |
 | window chain in floorplan order | the chain ran up and down strip A three times | 4cb2c02 |
 
-They bring the synthesized area to 306,562 um2.
+They bring the synthesized area to 306,562 um2. Since commit 99f3079 synthesis also leaves out the
+a222oi_1 cell, whose pins the detailed router could not reach (run record 18), for 306,996 um2.
 
 ## Outline
 
@@ -161,7 +162,7 @@ run 42) widens strip A by 37.72 um and column R's gaps to 124.2 um, for a
 core of 1,440.26 x 2,303.84 um and a die of 1,490.86 x 2,385.44 um (the
 specification's Floorplan section, runs/12_third_floorplan.rst and
 runs/18_column_crossings.rst). The lock's die-area goal of 3,192,024 um2 is
-therefore missed (3,556,356 um2), and the starting utilization is 29.4%.
+therefore missed (3,556,356 um2), and the starting utilization is 29.5%.
 Release 1.0 below was built on the first step.
 
 ## Layout of the repository
