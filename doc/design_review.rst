@@ -258,8 +258,10 @@ CL-4   units split across macros: 78% of the           serious   one region per 
                                                                  pins at each word's crossing; the words that pass  after the end bands (run
                                                                  round an end of column R held in end bands;        record 15); run 38: 750 over
                                                                  repair buffers and clock drivers of nets across    the south macro; run 42: 128
-                                                                 column R moved to the crossings' mouths            in all of column R (run record
-                                                                                                                    18), open
+                                                                 column R moved to the crossings' mouths, and the   in all of column R (run record
+                                                                 outline's second step for column R's gaps          18); run 46: 400 router
+                                                                                                                    markers, 319 at the macros'
+                                                                                                                    pin edges, open
 CL-5   RTL crossings: one word dominating a cut        serious   the window bus narrowed to the eight samples the   commits of this closure; bench,
        (the window chain, 128 of the 175 nets                    taps read, and its chain put in floorplan order    coverage and mutants pass
        between channels 2 and 3)                                 (channels 1, 2, 0, 3)
@@ -273,7 +275,9 @@ CL-7   hold at the readout's clock-gate enables        serious   rd_clk tree fro
                                                                  that drive them                                    run 28: hold passes, port skew 0.227 ns
 CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers by run with relays, taps by sink     tree stage on run 25's
        block against 3.5 ns                                      count taken out after the tree, gates on twins     placement: 2.563 ns, skew
-                                                                 without a tree, sizes by query                     0.344 ns; run 28: 2.810 ns
+                                                                 without a tree, sizes by query                     0.344 ns; run 28: 2.810 ns;
+                                                                                                                    run 46 on the near-clean route:
+                                                                                                                    3.512 ns, skew 0.500 ns, open
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate

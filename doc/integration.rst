@@ -1,25 +1,30 @@
 Integration notes for tae
 =========================
 
-``tae`` is placed in the chip as one hard block, 1,453.14 um wide and
-2,325.60 um tall (run 33). Inside it are the logic and eight
+``tae`` is placed in the chip as one hard block, 1,490.86 um wide and
+2,385.44 um tall (run 46). Inside it are the logic and eight
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Its signal pins sit on the die
 edge on met2 and met3, and its supply pins are the met5 straps of its power
 grid. It runs from three clocks, core_clk at 80 MHz, axi_clk at 40 MHz and
 rd_clk at 50 MHz, and it has three active-low resets.
 
-The block is not signed off. The figures on this page are from run 33, a
-``make signoff`` from a clean checkout of commit a86ec9e, and each names its
-run. Where run 33 has no report for a figure, the page says that it is not
-measured.
+The block is not signed off. Each figure on this page names its run. Run 46
+is release 1.1, a ``make signoff`` from a clean checkout of commit 99f3079 on
+the outline's second step, and the outline, the pins and supply straps, the
+IR drop, the clock trees and the sign-off figures under Open items are its
+own. The other figures (port slacks, reset removal, scan shift and power)
+are still those of run 33 (release 1.0, commit a86ec9e), measured on the first outline step
+(1,453.14 x 2,325.60 um) with the same RTL and interfaces, and they have not
+been measured again on run 46. Where run 33 has no report for a figure, the
+page says that it is not measured.
 
-The route of run 33 is not clean. Global routing overflows (4,252 in total
-after repair), and the detailed route stops after its two iterations with
-35,566 markers, so some nets are detoured and some are shorted. Every timing,
-slew and clock figure on this page rests on that route. These are the clock
-insertion, skew and mean arrivals, the port, reset and shift slacks, and the
-timing and slew rows under Open items. The outline, the pins and the supply
-straps come from the floorplan and do not depend on the route.
+Neither route is clean. Run 33's detailed route stopped after two iterations
+with 35,566 markers, and run 46's after twelve with 400, most of them at the
+macros' pin edges, so some nets are detoured and a few are shorted. Every
+timing, slew and clock figure on this page rests on such a route. These are
+the clock insertion, skew and mean arrivals, the port, reset and shift
+slacks, and the timing and slew rows under Open items. The outline, the pins
+and the supply straps come from the floorplan and do not depend on the route.
 
 The SRAM macros come with a typical timing view only, and part of their power
 is a set value. The paths that start or end at a macro pin, the block's power
@@ -31,15 +36,15 @@ Outline
 ============================  =====================================================  ======
 figure                        value                                                  run
 ============================  =====================================================  ======
-die                           1,453.14 x 2,325.60 um, origin at its south-west       33
+die                           1,490.86 x 2,385.44 um, origin at its south-west       46
                               corner
-core                          (25.30, 40.80) to (1,427.84, 2,284.80) um,             33
-                              1,402.54 x 2,244.00 um
-margins outside the core      25.30 um west and east, 40.80 um south and north       33
-macros                        three rotated in a column from x 241.50 to 658.04 um,  33
+core                          (25.30, 40.80) to (1,465.56, 2,344.64) um,             46
+                              1,440.26 x 2,303.84 um
+margins outside the core      25.30 um west and east, 40.80 um south and north       46
+macros                        three rotated in a column from x 279.22 to 695.76 um,  46
                               five flat against the core's east edge from x
-                              744.74 um
-routing layers                signals on met1 to met4, met5 for the supply straps    33
+                              782.46 um
+routing layers                signals on met1 to met4, met5 for the supply straps    46
                               only
 ============================  =====================================================  ======
 
@@ -51,7 +56,7 @@ pins, so the chip's antenna check cannot see the gates behind them.
 Pins
 ----
 
-The tables below are generated from run 33's final database by ``make
+The tables below are generated from run 46's final database by ``make
 pin-table`` (``scripts/pin_table.tcl``), and the first line of the generated
 file gives the database's checksum. The function of each port is given on the
 interface page. Positions are the centres of the pin shapes in um from the
@@ -92,19 +97,19 @@ Power pins and IR drop
 
 The block's supply pins are VPWR and VGND, and each is a set of met5 straps
 that run east-west across the core. The straps end at the core's west and east
-edges (x 25.30 and 1,427.84 um, run 33) and are meant to be fed at both ends.
-In run 33 every strap runs the whole width of the core.
+edges (x 25.30 and 1,465.56 um, run 46) and are meant to be fed at both ends.
+In run 46 every strap runs the whole width of the core.
 
 .. include:: pin_table.rst
    :start-after: .. supply pins
 
 The chip must connect all the straps in this table. Most of them alternate
-between the nets every 13.6 um. Twelve of them (run 33) lie exactly over the
+between the nets every 13.6 um. Twelve of them (run 46) lie exactly over the
 met4 ring strips of the three rotated macros, and the regular straps that
 would crowd those are left out, so the pitch is uneven near each rotated
 macro. The abstract view gives the position of each strap. Apart from its
 straps the block leaves met5 to the chip, since it routes no signal there
-(run 33 has no signal wire on met5). Note that the met5 obstruction of the
+(run 46 has no signal wire on met5). Note that the met5 obstruction of the
 abstract (see Outline) covers the 25.30 um margins as well. A chip that brings its own
 met5 to the strap ends across the margin, or uses met5 between the straps,
 needs that obstruction cut back first.
@@ -112,23 +117,23 @@ needs that obstruction cut back first.
 The core's grid below the straps stays inside. Its met1 rails follow the cell
 rows, and its met4 straps are three VPWR and VGND pairs, 1.6 um wide and
 1.6 um apart. Two pairs stand in strip A, west of the rotated macros (from
-x 75.56 and 181.82 um), and one in strip B, between the macro columns (from
-x 698.86 um), so none lies east of x 703.66 um (run 33). They run the core's
-full height, from y 40.56 to 2,285.04 um, and end about 40.5 um inside the
-die's south and north edges. The chip has no connection to met4.
+x 85.22 and 210.34 um), and one in strip B, between the macro columns (from
+x 736.58 um), so none lies east of x 741.38 um (run 46). They run nearly the
+core's full height, VGND from y 40.56 to 2,342.16 um and VPWR from y 43.28 to
+2,344.88 um, and end about 40.5 um inside the die's south and north edges. The chip has no connection to met4.
 
 The specification allows a static IR drop of 3% per rail. In a hierarchy that
 limit is shared between the levels, since the drop in the chip's grid up to
 the block's straps and the drop in the block from the straps to its cells come
-out of the same 3%. In run 33's sign-off the block's share is at most
-10.0 mV, within the 16 mV (a third of the limit) that the specification
+out of the same 3%. In run 46's sign-off the block's share is at most
+10.5 mV, within the 16 mV (a third of the limit) that the specification
 (section Power) keeps for the block.
 
 =========  =========================  ==================================  ======
 rail       limit                      measured                            run
 =========  =========================  ==================================  ======
-VGND       3%                         0.468% (8.42 mV)                    33
-VPWR       3%                         0.555% (9.99 mV)                    33
+VGND       3%                         0.419% (7.54 mV)                    46
+VPWR       3%                         0.581% (10.5 mV)                    46
 =========  =========================  ==================================  ======
 
 Both worst points lie at x 1,319.74 um between the north-east flat macro
@@ -160,7 +165,7 @@ branches line up the latest arrivals of all branches, the macros included. The
 axi_clk tree is much shorter and is delayed at its root (two delay cells in
 run 33) until its mean arrival matches core_clk's, so the paths between the
 two time as ordinary one-cycle paths. After routing, axi_clk's mean arrival is
-0.16 ns later than core_clk's at ss (run 33). The SDC times core_clk and
+0.27 ns earlier than core_clk's at ss (run 46). The SDC times core_clk and
 axi_clk with no offset between their pins. Any skew between ``clk`` and
 ``axi_aclk`` at the chip level therefore comes straight off the setup and hold
 slack of those paths. No allowance for it is given, and the slack of these
@@ -173,41 +178,40 @@ SDC's derates, from the pin to every register and macro clock pin:
 =============================================  ======  ===========================  ======
 figure                                         target  measured                     run
 =============================================  ======  ===========================  ======
-core_clk insertion, latest sink                3.5 ns  3.164 ns                     33
-core_clk earliest sink                                 2.368 ns                     33
-core_clk skew, 5,364 registers and 8 macros    0.6 ns  0.797 ns                     33
-core_clk clock gates (not judged)                      1.971 to 2.761 ns            33
-core_clk insertion without derates                     3.014 ns                     33
+core_clk insertion, latest sink                3.5 ns  3.512 ns                     46
+core_clk earliest sink                                 3.012 ns                     46
+core_clk skew, 5,364 registers and 8 macros    0.6 ns  0.500 ns                     46
+core_clk clock gates (not judged)                      2.693 to 3.119 ns            46
+core_clk insertion without derates                     3.345 ns                     46
 =============================================  ======  ===========================  ======
 
-The insertion meets its target, but the skew is 0.20 ns over its target, an
-open item. At tt the clock slew at five register clock pins is 170 ps against
-the sign-off's 150 ps limit (worst at ``u_sequencer/rec_start_word[6]_reg``),
-which is open as well. The port budgets are not counted from the pins but from
+The skew meets its target, but the insertion is 12 ps over its target (latest
+at ``u_bank_done_core/stage1_reg``), an open item. At tt the clock slew is at
+most 138 ps against the sign-off's 150 ps limit. The port budgets are not counted from the pins but from
 the mean arrival of each clock at the block's registers, which the sign-off
 reports as follows:
 
 =========  ========  ========  ========  ==============  =======================  ======
 clock      ss        tt        ff        port registers  port skew at ss          run
 =========  ========  ========  ========  ==============  =======================  ======
-core_clk   2.507 ns  1.386 ns  0.911 ns  377             0.486 ns (at most 0.5)   33
-axi_clk    2.672 ns  1.413 ns  0.906 ns  82              0.094 ns (at most 0.75)  33
-rd_clk     4.563 ns  2.527 ns  1.656 ns  83              0.201 ns (at most 0.6)   33
+core_clk   3.150 ns  1.711 ns  1.099 ns  378             0.199 ns (at most 0.5)   46
+axi_clk    2.884 ns  1.529 ns  0.996 ns  83              0.113 ns (at most 0.75)  46
+rd_clk     5.167 ns  2.854 ns  1.855 ns  83              0.444 ns (at most 0.6)   46
 =========  ========  ========  ========  ==============  =======================  ======
 
 A neighbour that exchanges data with the block is balanced to these figures.
 Its registers must see the clock edge when the block's registers see it, and
 the chip's tree must therefore reach the neighbour's clock pins later than the
 block's clock pin, by the block's mean arrival. For example, the deserializer
-that drives the sample bus is clocked 2.51 ns (ss, run 33) after the edge at
+that drives the sample bus is clocked 3.15 ns (ss, run 46) after the edge at
 ``clk``, and then has the whole 5.0 ns of the sample bus's input budget for its
 clock-to-output delay and the wire. The memory controller and any other unit on
 a block port balances the same way to the clock of its port, core_clk for the
 trigger outputs, axi_clk for the AXI port and rd_clk for the readout port. A
 neighbour clocked earlier loses the difference from its budget.
 
-In run 33 the port registers of each clock lie within the sign-off's limits
-at every corner, and those of core_clk only just (0.486 ns against 0.5 ns at
+In run 46 the port registers of each clock lie within the sign-off's limits
+at every corner, rd_clk's with the least room (0.444 ns against 0.6 ns at
 ss).
 
 In scan shift the tester drives all three clock pins at 25 MHz. core_clk and
@@ -353,35 +357,35 @@ So the IR drop figures above, and the paths that start or end at a macro pin
 Open items
 ----------
 
-Run 33's own sign-off fails on two items that were not yet open, the clock
-slew at tt and the figures on record from run 28. With both brought into the
-open list, the sign-off of run 33's database is open rather than failed (see
-the README's Release 1.0 section). The routing, antenna, DRC and LVS checks are open on the
-unfinished route, the slack and electrical checks are open on timing measured
-over it, and the goals check is open on the die area. Three of the project's
-own checks fail on run 33. The clock tree check fails on the core_clk skew,
-and the parasitics correlation fails because the flow's met3 and met4
-capacitance is 13.3% and 13.9% below the extraction (10% allowed). The stage
-margins check fails on endpoints that lost more slack after placement, clock
-tree synthesis and global routing than their margins allow. The items that bear on integration are these.
+Run 46's own sign-off fails on two items only, a clock slew row of the open
+list that now passes and the figures on record from run 33. With the open
+list brought to run 46's figures, the sign-off of its database is open rather
+than failed (see the README's Release 1.1 section). The routing, antenna, DRC
+and LVS checks are open on the unfinished route, the slack and electrical
+checks are open on timing measured over it, and the goals check is open on
+the die area. Three of the project's own checks fail on run 46. The clock
+tree check fails on the core_clk insertion (3.512 ns against 3.5 ns, with a
+skew of 0.500 ns), and the parasitics correlation fails because the flow's
+met3 and met4 capacitance is 10.9% and 11.0% below the extraction (10%
+allowed). The stage margins check fails on endpoints that lost more slack
+after placement and clock tree synthesis than their margins allow. The items
+that bear on integration are these.
 
 ========================  =========================================================  ======
 figure                    value                                                      run
 ========================  =========================================================  ======
-setup                     -1.31 ns at ss inside the block, 118 of 12,701 endpoints,  33
+setup                     -0.92 ns at ss inside the block, 90 of 12,715 endpoints,   46
                           into the interpolator's window register
-hold                      -0.025 ns (tt) and -0.012 ns (ff) at one endpoint in       33
-                          channel 1's acquisition unit
-core_clk skew             0.797 ns against 0.6 ns                                    33
-clock slew                170 ps against 150 ps at tt on five register clock pins    33
-output slew               up to 0.92 ns at ss on 15 outputs (``trig_count``,         33
-                          ``s_axi_rdata``)
-slew and capacitance      3,625 pins over 0.75 ns at ss (up to 2.26 ns), 68 at tt    33
-                          and 10 at ff, and one capacitance miss at ss
-route                     global-route overflow of 4,252, 35,566 detailed-route      33
-                          markers and 926 shorts in LVS
-DRC and antenna           8,074 DRC markers, 720 nets over an antenna rule           33
-die area                  3,379,422 um2 against the goal of 3,192,024 um2            33
+hold                      passes at every corner (+0.021 ns worst)                   46
+core_clk insertion        3.512 ns against 3.5 ns, skew 0.500 ns                     46
+output slew               up to 1.36 ns at ss on 78 outputs (``trig_count``,         46
+                          ``trig_time``, ``scan_out``), 11 at tt
+slew and capacitance      2,673 pins over 0.75 ns at ss (up to 2.27 ns), 133 at tt   46
+                          and 28 at ff, and 9 capacitance misses at ss
+route                     global-route overflow of 769, 400 detailed-route           46
+                          markers and 6 shorts in LVS
+DRC and antenna           269 DRC markers, 667 nets over an antenna rule             46
+die area                  3,556,356 um2 against the goal of 3,192,024 um2            46
 ========================  =========================================================  ======
 
 Views
@@ -389,8 +393,8 @@ Views
 
 Each view is rebuilt by a make target from the checkout. The targets follow
 the content of their inputs, so a target reruns only the stages whose inputs
-changed. From a clean checkout ``make signoff`` took 96 minutes on 14 threads
-(run 33). ``THREADS`` sets the thread count, and the files are written under
+changed. From a clean checkout ``make signoff`` took 116 minutes on 14 threads
+(run 46). ``THREADS`` sets the thread count, and the files are written under
 ``build/flow``.
 
 ===================  ===================================================  ==================

@@ -277,6 +277,11 @@ cell area where the cells already stand, so a higher target leaves holes in
 strip A and bins packed to 70-100% after routing, where the detailed router
 leaves most of its markers (run record 17).
 
+Legalization keeps a free site on each side of the a221oi_1, o2bb2ai_1 and
+a22oi_1 cells and the ties, because the detailed router could not reach the
+pins of these cells beside a neighbour (run record 18). The a222oi_1, which
+fared worst even so, is left out of synthesis.
+
 Words that pass round an end of column R get their registers on both sides in
 a band at that end. Repair buffers a long wire on the straight line between its
 ends, and a buffer that lands on a macro is legalized into the nearest free row,

@@ -108,6 +108,58 @@ signoff`` from a clean checkout of commit 99f3079, which has both.
 Run 44's placed WNS is -0.556 ns against -0.315 ns without the padding, since
 legalization moves more cells, and after the tree it is +0.091 ns.
 
+Run 46, ``make signoff`` from a clean checkout of commit 99f3079 on 14
+threads, took 6,989 s, 3,401 s of them in detailed routing. Its global route
+overflows by 749 before repair and 769 after (599 markers, most of them at
+the south end of strip B and over the south macro of column U), and the
+detailed route ran::
+
+    iteration      0       1       2      3      4      5    6    7    8    9   10   11   12
+    run 46    27,065  14,872  14,304  4,321  1,778  1,157  798  683  593  550  442  406  400
+
+Of the 400 markers left, 319 lie within 3 um of a macro's pin edge, mostly
+met4 spacing and short-metal markers where the router joins the rotated
+macros' met4 pins and the south macro of column U's pins, and 74 more over
+the macros. The sign-off counts them as::
+
+    OPEN  routing      4 of 14 items passed
+    OPEN  drc          3 of 8 items passed      (m4.1 204, m4.2 35, m1.2 12, m3.2 10, npc.2 8)
+    OPEN  lvs          8 of 10 items passed     (6 shorts, 12 wires touching the SRAMs' inner met1)
+    OPEN  antenna      0 of 1 items passed      (667 nets)
+    OPEN  slack        41 of 42 items passed    (setup -0.921 ns, 90 of 12,715 endpoints)
+
+Hold now passes at every corner (+0.021 ns), and so do clock slew (138 ps
+at tt) and every clock's port registers. The own clock-tree check gives
+core_clk a skew of 0.500 ns but an insertion of 3.512 ns, 12 ps over its
+limit. The remaining setup misses are the window chain into the
+interpolator's window register, as before. The pictures of this run are
+``18_placement_density.png`` and ``18_route_congestion.png``, from ``make
+pictures`` on its global-route database.
+
+==================================  ==========  ==========
+figure                              run 33      run 46
+==================================  ==========  ==========
+die area (um2)                      3,379,422   3,556,356
+global route overflow before /      3,311 /     749 /
+after repair                        4,252       769
+router markers at the end           35,566      400
+detailed-route iterations           0 to 1      0 to 12
+sign-off DRC markers                8,074       269
+shorts                              926         6
+antenna nets                        720         667
+setup WNS at ss (ns)                -1.31       -0.92
+hold WNS, worst corner (ns)         -0.025      +0.021
+core_clk insertion / skew (ns)      3.164 /     3.512 /
+                                    0.797       0.500
+correlation, met3 / met4 C          -13.3% /    -10.9% /
+                                    -13.9%      -11.0%
+==================================  ==========  ==========
+
+The ECO stage was skipped ("eco: skipped, the detailed route has 400
+markers; 7_droute.odb passed on unchanged"), since it works only on a route
+without markers, and antenna repair is still left out while the global route
+overflows. Neither has run on this block yet.
+
 Runs 39, 40, 42 and 44 started from the global placement of runs 38 and 35
 and ran the place, tree and global-route stages on 6, 4, 8 and 8 threads; run
 41 ran from the floorplan on 4 threads. All five used run 38's synthesis. Figures are

@@ -10,114 +10,110 @@ AXI4-Lite. It is one flat block on sky130hd with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, built with our own Yosys and
 OpenROAD Tcl flow.
 
-![placed cell density of run 33, column R with units in its gaps, column U in pairs](runs/16_placement_density.png)
+![placed cell density of run 46, column R with units in its gaps, column U in pairs](runs/18_placement_density.png)
 
-**Status: not signed off.** Release 1.0 (run 33) gives SIGNOFF OPEN: the
-block does not yet route on met1 to met4, and everything that depends on a
-clean route stays open. Three floorplans at the outline frozen at RTL freeze
-overflowed in global routing, the last of them the third floorplan of run 24
-(23,829). The outline then grew at 1.6 by the step that the routing demand
-asks for, 6% more die area (section Outline below). On the grown outline the
-end bands of run record 15 halved the overflow once more, so run 33 overflows
-global routing by 3,311 before repair (run 28: 7,827), and detailed routing,
-bounded at two iterations, leaves 35,566 markers. The open items and their
-figures are in `signoff/pending`, and run 33's recorded figures in
-`runs/signoff.csv`, which the sign-off command writes.
+**Status: not signed off.** Release 1.1 (run 46) gives SIGNOFF OPEN: the
+detailed route ends its twelve iterations with 400 markers, most of them at
+the macros' pin edges, and everything that depends on a clean route stays
+open. Three floorplans at the outline frozen at RTL freeze overflowed in
+global routing, the last of them the third floorplan of run 24 (23,829). The
+outline then grew at 1.6 by the steps that the routing demand asks for, 11.4%
+more die area in all (section Outline below). On it, the end bands, the
+placement density, the crossings of column R, a free site beside the
+pin-dense cells and a synthesis without a222oi_1 took the detailed route
+from 35,566 markers after two iterations (release 1.0, run 33) to 400 after
+twelve. The open items and their figures are in `signoff/pending`, and run
+46's recorded figures in `runs/signoff.csv`, which the sign-off command
+writes.
 
 What is closed: the RTL passes its testbench (the two preloaded runs
-included), coverage and mutants; static IR drop is 0.55%; port registers are
-within every clock's bound; the hand-off views build and pass their own check
-at every mode and corner; scan shifts through all 18 chains of the final
-netlist; CI runs in about four minutes. What is open: routing and what depends
-on a clean route (antenna, DRC, LVS, setup on the routed wires, slew,
-correlation, stage margins), a 25 ps hold miss on one scan input at tt and ff
-and a 170 ps clock slew at tt on one gated branch, both on the unfinished
-route, core_clk skew (0.797 ns against 0.6 ns, with channel 1's acquisition
-registers latest), and the die-area goal.
+included), coverage and mutants; hold passes at every corner; clock slew,
+port registers and core_clk skew (0.500 ns) are within their limits; static
+IR drop is 0.58%; the hand-off views build and pass their own check at every
+mode and corner; scan shifts through all 18 chains of the final netlist; CI
+runs in about three minutes. What is open: routing and what depends on a
+clean route (antenna, DRC, LVS, electrical, correlation, stage margins),
+setup (-0.92 ns at ss on 90 endpoints of the window chain into the
+interpolator), core_clk insertion (3.512 ns against 3.5 ns) and the die-area
+goal.
 
-Since release 1.0 the flow places at a density that spreads each unit over
-its region, puts the trigger outputs' port buffers beside their registers
-instead of in channel 1's rows, and runs the detailed route for iterations 0
-to 12 instead of 0 and 1 (run record 17). Run 38, `make signoff` from a clean
-checkout of commit c075370, overflowed by 1,552 before repair (run 33:
-3,311), and its detailed route reached 2,004 markers after iteration 10,
-most of them over the south macro of column R and in its lower gap. The
-flow now moves the buffers and clock drivers of nets across column R to the
-crossings' mouths, and the outline takes its second step (run record 18).
-On run 35's global placement this overflows by 548 before repair (run 42).
-Release 1.0 below remains the last build with a sign-off, and the figures in
-this file are its figures.
+## Release 1.1
 
-## Release 1.0
-
-Release 1.0 is not signed off. It is commit a86ec9e, built by run 33: `make signoff` from a fresh
-clone with an empty HOME, 14 threads, 5,762 s (runs/16_release.rst). The
-sign-off in that run ended SIGNOFF FAIL, on two items that were not yet in
-the open list (the clock slew below, and the figures recorded from run 28).
-With the open list brought to run 33's figures, the same database gives
+Release 1.1 is not signed off. It is commit 99f3079, built by run 46: `make
+signoff` from a fresh clone with an empty HOME, 14 threads, 6,989 s, of
+which 3,401 s in detailed routing (runs/18_column_crossings.rst). It changes
+against release 1.0 the placement density, the trigger port buffers and the
+detailed route's iteration bound (run record 17), and the crossings of
+column R, the second outline step, the cell padding and the synthesis
+without a222oi_1 (run record 18). The sign-off in that run ended SIGNOFF
+FAIL on two items: the open list still held a clock slew row that now
+passes, and the figures on record were run 33's. With the open list brought
+to run 46's figures, the same database gives
 
 ```
-SIGNOFF OPEN tae (not signed off): 20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN tae (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
 and `signoff run signoff/tae.toml --release`, whose bars allow nothing open,
 gives on it
 
 ```
-SIGNOFF FAIL tae (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+SIGNOFF FAIL tae (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
 ```
 
-Every open row of `signoff/pending`, with its run 33 figure:
+Every open row of `signoff/pending`, with its run 46 figure:
 
 | row | figure |
 |---|---|
-| `tae:goals:die_area_um2` | 3,379,422 um2 against 3,192,024 (the grown outline) |
-| `tae:routing` | global route overflow 3,311 before repair, 4,252 after; 35,566 router markers (15,506 in the sign-off's count) |
-| `tae:antenna` | 720 nets over the ratio, antenna repair left out on the overflowing route |
-| `tae:drc` | 8,074 markers, 5,898 of them m1.2 spacing |
-| `tae:lvs` | 926 shorts, 1,978 wires touching the SRAMs' inner met1 |
-| `tae:slack` | setup -1.31 ns at ss (118 endpoints, window chain into the interpolator); hold -0.025 ns at tt and -0.012 ns at ff on one scan input |
-| `tae:electrical` | 3,625 slew and 1 capacitance misses at ss |
-| `tae:clocks` | clock slew 170 ps at tt against 150 ps on five registers behind one gate copy |
-| `clock_tree` | core_clk skew 0.797 ns against 0.6 ns, insertion 3.164 ns |
-| `correlation` | met3 C -13.3%, met4 C -13.9% against 10% |
-| `stage_margins` | 149, 179 and 83 of the 200 worst endpoints outside the place, tree and global-route margins |
+| `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
+| `tae:routing` | global route overflow 749 before repair, 769 after; 400 router markers after iteration 12, 319 of them within 3 um of a macro's pin edge |
+| `tae:antenna` | 667 nets over the ratio, antenna repair left out on the overflowing route |
+| `tae:drc` | 269 markers, 204 of them m4.1 width at the rotated macros' met4 pins |
+| `tae:lvs` | 6 shorts, 12 wires touching the SRAMs' inner met1 |
+| `tae:slack` | setup -0.92 ns at ss (90 endpoints, window chain into the interpolator); hold passes |
+| `tae:electrical` | 2,673 slew and 9 capacitance misses at ss |
+| `clock_tree` | core_clk insertion 3.512 ns against 3.5 ns, skew 0.500 ns |
+| `correlation` | met3 C -10.9%, met4 C -11.0% against 10% |
+| `stage_margins` | 135, 158 and 2 of the 200 worst endpoints outside the place, tree and global-route margins |
 | `backend_cases` | 12 of 14 bad inputs caught, two cannot be told apart while the plain block fails |
 
-The commits after a86ec9e change documents, the pictures target and one
-own check (`scripts/scan_shift.sh` now traces through the double buffers that
-repair clones). In run 33 that check failed for this reason, and it passes on
-the same netlist with the fix (18 of 18 chains).
+## Release 1.0
+
+Release 1.0 is commit a86ec9e, built by run 33 (runs/16_release.rst), on the
+first outline step. With its open list it gave SIGNOFF OPEN on routing,
+antenna, DRC, LVS, slack, clocks, electrical and the die-area goal, with
+35,566 router markers after two detailed-route iterations and setup -1.31 ns
+at ss. Its figures stay in run record 16 and in the run table.
 
 ## Targets and results
 
-Run 33 is the release run above. Figures are the sign-off's on the extracted
-final block unless noted, and its detailed route is unfinished, so slack,
-clock and electrical figures include detoured and shorted nets.
+Run 46 is the release run above. Figures are the sign-off's on the extracted
+final block unless noted. Its detailed route ends with 400 markers, so
+slack, clock and electrical figures include the nets at those markers.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample rate per channel | 640 MS/s, every cycle | 640 | run 33, bench `test=workload` |
-| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 33, bench `test=workload` |
-| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 10 | run 33, bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed -0.06 ns, after the tree +0.26 ns; final -1.31 ns (118 endpoints, window chain into the interpolator) | run 33 |
-| hold | 0.05 ns uncertainty, every corner | final +0.047 ns (ss), -0.025 ns (tt), -0.012 ns (ff), one endpoint missing | run 33 |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.164 ns, 0.797 ns over 5,372 registers and macros | run 33, `scripts/clock_tree.tcl` |
-| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.486 ns, core_clk at ss | run 33, sign-off |
-| clock slew | 150 ps at tt | 170 ps at five registers | run 33, sign-off |
-| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,379,422 um2 (1,453.14 x 2,325.60 um, 1.600), missed | run 33 |
-| starting utilization | 46% at RTL freeze | 35.2% of 306,562 um2 on the grown outline | run 33 |
-| placed cells | about 38,000 | 32,198 with taps (16 lanes) | run 33, sign-off |
-| global route overflow | none | 3,311 before repair, 4,252 after | run 33 |
-| detailed route | no violations | 35,566 router markers (15,506 in the sign-off's count), 8,074 DRC markers, 926 shorts, 720 antenna nets | run 33, sign-off |
-| static IR drop | 3% per rail | 0.55% (10.0 mV) | run 33, sign-off |
-| correlation, per-layer R and C | 10% | met3 C -13.3%, met4 C -13.9% | run 33, `scripts/correlation.tcl` |
-| stage margins, 200 worst endpoints | within each stage's margin | 149, 179 and 83 outside (place, tree, global route) | run 33, `scripts/stage_margins.tcl` |
-| coverage, lines and branches | 90% | 99.8%, 98.8% | run 33, sign-off `coverage` |
-| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 33, sign-off `mutants` |
-| no control output unknown after each reset | all | 64 of 64 checks | run 33, `scripts/four_state.sh` |
-| scan shift through every chain | 18 chains | 18 of 18 on run 33's final netlist with the script fixed after the run | `scripts/scan_shift.sh` |
-| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 33, `scripts/check_views.tcl` |
+| sample rate per channel | 640 MS/s, every cycle | 640 | run 46, bench `test=workload` |
+| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 46, bench `test=workload` |
+| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 10 | run 46, bench `test=workload` |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.11 ns, after the tree -0.08 ns; final -0.92 ns (90 endpoints, window chain into the interpolator) | run 46 |
+| hold | 0.05 ns uncertainty, every corner | final +0.021 ns worst over every mode and corner | run 46 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.512 ns, 0.500 ns over 5,372 registers and macros | run 46, `scripts/clock_tree.tcl` |
+| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.199 ns core_clk, 0.113 ns axi_clk, 0.444 ns rd_clk (bound 0.6 ns), at ss | run 46, sign-off |
+| clock slew | 150 ps at tt | 138 ps | run 46, sign-off |
+| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 46 |
+| starting utilization | 46% at RTL freeze | 29.5% of 306,996 um2 on the grown outline | run 46 |
+| placed cells | about 38,000 | 32,313 with taps (16 lanes) | run 46, sign-off |
+| global route overflow | none | 749 before repair, 769 after | run 46 |
+| detailed route | no violations | 400 router markers, 269 DRC markers, 6 shorts, 667 antenna nets | run 46, sign-off |
+| static IR drop | 3% per rail | 0.58% (10.5 mV) | run 46, sign-off |
+| correlation, per-layer R and C | 10% | met3 C -10.9%, met4 C -11.0% | run 46, `scripts/correlation.tcl` |
+| stage margins, 200 worst endpoints | within each stage's margin | 135, 158 and 2 outside (place, tree, global route) | run 46, `scripts/stage_margins.tcl` |
+| coverage, lines and branches | 90% | 99.8%, 98.8% | run 46, sign-off `coverage` |
+| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 46, sign-off `mutants` |
+| no control output unknown after each reset | all | 64 of 64 checks | run 46, `scripts/four_state.sh` |
+| scan shift through every chain | 18 chains | 18 of 18 on run 46's final netlist | run 46, `scripts/scan_shift.sh` |
+| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 46, `scripts/check_views.tcl` |
 
 ## RTL freeze
 
@@ -244,10 +240,9 @@ the pins. With the trigger pins in the east edge's corners it passes on runs
 28 and 33 at every mode and corner. `make signoff` runs the check after the
 project's own checks.
 
-`make signoff` from a clean checkout took 96 minutes on 14 threads in run 33
-(82 minutes on 12 threads in run 28), 28 of them in global placement. With
-the detailed route now bounded at iteration 12 it takes about four hours,
-since iterations 0 to 10 alone took 119 minutes in run 38.
+`make signoff` from a clean checkout took 116 minutes on 14 threads in run 46,
+22 of them in global placement and 57 in the twelve detailed-route
+iterations (96 minutes in run 33, with two iterations).
 
 ## Verification
 
