@@ -1,4 +1,4 @@
-Runs 39 to 46: crossings of column R, the second outline step and pin access
+Runs 39 to 47: crossings of column R, the second outline step and pin access
 ============================================================================
 
 Run 38's global route left 750 of its 1,659 overflow markers over the south
@@ -154,6 +154,18 @@ core_clk insertion / skew (ns)      3.164 /     3.512 /
 correlation, met3 / met4 C          -13.3% /    -10.9% /
                                     -13.9%      -11.0%
 ==================================  ==========  ==========
+
+Run 47 asked whether the track grid causes the markers at the pin edges.
+On the met4 grid (pitch 0.92 um from 0.46 um) a track falls exactly on column
+R's west edge in run 46, half over each 1.06 x 0.38 um pin stub. Run 47
+moved the column 0.46 um west (strip A 253.46 um), so that a track runs fully
+over each west-edge stub, and went from the floorplan to iteration 5 of the
+detailed route on 14 threads. After iteration 5 it had 1,132 markers against
+run 46's 1,157, with 116 met4 markers at the west edge against 107 and 168 at
+the east edge against 183. So the track phase is not the cause, and the
+column stays where it was. The east-edge markers are spacing markers 0.23 um
+wide between the router's wire on the stub and the macro's own met4
+obstruction beside it.
 
 The ECO stage was skipped ("eco: skipped, the detailed route has 400
 markers; 7_droute.odb passed on unchanged"), since it works only on a route

@@ -54,6 +54,7 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 44   cell padding                global route        -0.56     -3.60     +0.16   535         --      29.4%          18
 45   clean checkout, 7cce284     global placement    --        --        --      --          --      29.4%          18
 46   release 1.1, 99f3079        sign-off            -0.92     -36.33    +0.021  749         269     29.5%          18
+47   column R 0.46 um west       detailed route      -0.32     -1.07     +0.15   622         --      29.5%          18
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -110,4 +111,6 @@ repeats run 42 with the cell padding; figures as for runs 24 to 26. Run 43 is
 ``make signoff`` from a clean checkout, stopped after iteration 4 of the
 detailed route (3,560 markers), and run 45 one stopped in global placement;
 figures as for runs 24 to 26. Run 46 is the release run, ``make signoff`` from a clean
-checkout on 14 threads; figures as for run 28.
+checkout on 14 threads; figures as for run 28. Run 47 is an experiment on commit f307878 from the
+floorplan to iteration 5 of the detailed route; figures as for runs 24 to
+26.
