@@ -50,7 +50,8 @@ stage  step
 5      per-position event, level and direction vectors (channel outputs)
 6      transport register at the sequencer
 7      decision: counting, first qualifying position, trigger channel
-8      ``trig_flag`` and ``trig_count`` output registers, window captured
+8      ``trig_flag`` and ``trig_count`` output registers, window parts
+       registered in the channels
 =====  ===================================================================
 
 The flag leaves eight cycles after the word arrives, two inside the limit of
@@ -76,19 +77,23 @@ channel's levels ``level_hi``, ``level_lo`` straight from its registers.
 Window. In the cycle after the decision, while N's word is in stage 7, the
 sequencer drives ``win_select`` (one-hot channel) and ``win_pos`` (N's
 position) and raises ``win_capture``. The selected channel's stages 6 to 8
-hold the 16 samples N-8 to N+7 around the crossing, and it drives the eight
-that meet a nonzero tap, N-4 to N+3, on ``win_data``, sample N-4+k in bits
-8k+7..8k. The other channels drive zero. The window bus is a chain, in which
-each channel ORs its window into the bus from the channel below it in the
-floorplan (channel 1, the southernmost, starts from zero, then come channels
-2, 0 and 3). Only one 64-bit bus therefore runs up strip A. The bus carried
+hold the 16 samples N-8 to N+7 around the crossing, and it registers the eight
+that meet a nonzero tap, N-4 to N+3, at the end of that cycle, sample N-4+k in
+bits 8k+7..8k. Every channel loads this register at each capture, the
+unselected ones with zero, and drives it on ``win_data`` in the next cycle.
+The register was added after run 46, where the select fanout, the multiplexer
+and the chain through all four channels took 12.3 ns at ss on the routed block
+(setup -0.92 ns), and it costs the interpolator one of its two spare cycles.
+The window bus is a chain, in which each channel ORs its window into the bus
+from the channel below it in the floorplan (channel 1, the southernmost,
+starts from zero, then come channels 2, 0 and 3). Only one 64-bit bus therefore runs up strip A. The bus carried
 all 16 samples until run 21, and its unused half was 64 of the 128 nets that
 ran between channels 2 and 3, the longest pair of units in the routing demand
 of that run. The interpolator loads the end of the chain, channel 3's output,
-at the end of that cycle, with ``interp_level``, ``interp_rising`` and
+one cycle after ``win_capture``, with ``interp_level``, ``interp_rising`` and
 ``interp_count`` (N) from the sequencer. ``interp_start`` is high in the cycle
-that ``trig_flag`` is high, and ``interp_cancel`` when a flush drops a trigger
-still in its delay.
+that ``trig_flag`` is high, and the interpolator starts one cycle later.
+``interp_cancel`` is high when a flush drops a trigger still in its delay.
 
 Acquisition. Each channel runs its decimation and bank writes on the word in
 stage 8. The acquisition unit takes the stage-7 word from the channel's history

@@ -185,6 +185,7 @@ module tae
   logic [CHANNELS-1:0][7:0] qual_rising;
   logic [CHANNELS-1:0][7:0] level_hi;
   logic [CHANNELS-1:0][7:0] level_lo;
+  logic win_capture;
   logic [CHANNELS-1:0] win_select;
   logic [2:0] win_pos;
   logic [CHANNELS-1:0][63:0] channel_window;
@@ -225,6 +226,7 @@ module tae
     .qual_rising(qual_rising[0]),
     .level_hi(level_hi[0]),
     .level_lo(level_lo[0]),
+    .win_load(win_capture),
     .win_select(win_select[0]),
     .win_pos(win_pos),
     .win_chain_in(channel_window[2]),
@@ -264,6 +266,7 @@ module tae
     .qual_rising(qual_rising[1]),
     .level_hi(level_hi[1]),
     .level_lo(level_lo[1]),
+    .win_load(win_capture),
     .win_select(win_select[1]),
     .win_pos(win_pos),
     .win_chain_in(64'd0),
@@ -303,6 +306,7 @@ module tae
     .qual_rising(qual_rising[2]),
     .level_hi(level_hi[2]),
     .level_lo(level_lo[2]),
+    .win_load(win_capture),
     .win_select(win_select[2]),
     .win_pos(win_pos),
     .win_chain_in(channel_window[1]),
@@ -342,6 +346,7 @@ module tae
     .qual_rising(qual_rising[3]),
     .level_hi(level_hi[3]),
     .level_lo(level_lo[3]),
+    .win_load(win_capture),
     .win_select(win_select[3]),
     .win_pos(win_pos),
     .win_chain_in(channel_window[0]),
@@ -370,7 +375,6 @@ module tae
   assign win_data = channel_window[3];
 
   // sequencer and interpolator
-  logic win_capture;
   logic [7:0] interp_level;
   logic interp_rising;
   logic [39:0] interp_count;

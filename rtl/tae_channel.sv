@@ -31,6 +31,7 @@ module tae_channel
   output logic [7:0] level_lo,
 
   // window chain
+  input  logic win_load,
   input  logic win_select,
   input  logic [2:0] win_pos,
   input  logic [63:0] win_chain_in,
@@ -189,10 +190,27 @@ module tae_channel
   // window from stages 6 to 8
   // Stages 6 to 8 hold the 16 samples N-8 to N+7 around the crossing, and the bus takes the eight
   // that meet a nonzero tap, N-4 to N+3.
+  // Each channel registers its part before the chain, since the select fanout and the chain
+  // through all four channels took 12.3 ns at ss on the routed block. Every channel loads at
+  // each capture, the unselected ones with zero, so the chain carries only the selected window.
   logic [191:0] span;
+  logic window_clk;
+  logic [63:0] window_part;
 
   assign span = {history[6], history[7], history[8]};
-  assign win_data = win_chain_in | (win_select ? span[8*win_pos+32 +: 64] : 64'd0);
+
+  tae_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(win_load),
+    .test_mode(test_mode),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_part <= win_select ? span[8*win_pos+32 +: 64] : 64'd0;
+  end
+
+  assign win_data = win_chain_in | window_part;
 
   // acquisition on stage 8
   tae_acquisition u_acquisition (

@@ -1,11 +1,12 @@
 // Trigger time interpolator
 //
 // We keep the eight tap samples (N-4 to N+3) and the crossing level from the
-// window capture and start at interp_start. Lane l works out phases l+1,
-// l+1+L, ... one tap a cycle from slot 0 of the window, which rotates by one
-// sample every cycle, so all 128 products take 128/L cycles. In the cycle after
-// a group's last tap its L sums are compared with 128 x level and the first hit
-// is kept. trig_time is loaded in the cycle after the last group's compare.
+// window capture and start one cycle after interp_start. Lane l works out
+// phases l+1, l+1+L, ... one tap a cycle from slot 0 of the window, which
+// rotates by one sample every cycle, so all 128 products take 128/L cycles. In
+// the cycle after a group's last tap its L sums are compared with 128 x level
+// and the first hit is kept. trig_time is loaded in the cycle after the last
+// group's compare.
 module tae_interpolator
   import tae_pkg::*;
 (
@@ -29,6 +30,22 @@ module tae_interpolator
   localparam int LANE_BITS = $clog2(MAC_LANES);
   localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(STEPS - 1);
 
+  // window and start one cycle behind the sequencer
+  // The channels register their window parts at win_capture, so the window loads one edge later
+  // and the schedule starts one cycle later.
+  logic capture_late;
+  logic start_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_late <= 1'b0;
+      start_late <= 1'b0;
+    end else begin
+      capture_late <= win_capture;
+      start_late <= interp_start;
+    end
+  end
+
   // step control
   logic running;
   logic computing;
@@ -37,7 +54,7 @@ module tae_interpolator
   logic compare_now;
   logic finish;
 
-  assign computing = interp_start || running;
+  assign computing = start_late || running;
   assign step_next = computing ? step + 1'b1 : step;
   assign finish = compare_now && !running;
 
@@ -59,7 +76,7 @@ module tae_interpolator
   logic [7:0][7:0] window;
   logic [7:0] level;
 
-  assign window_enable = win_capture || computing;
+  assign window_enable = capture_late || computing;
 
   tae_clock_gate u_window_gate (
     .clk(clk),
@@ -69,7 +86,7 @@ module tae_interpolator
   );
 
   always_ff @(posedge window_clk) begin
-    if (win_capture) begin
+    if (capture_late) begin
       window <= win_data;
       level <= interp_level;
     end else begin
@@ -145,7 +162,7 @@ module tae_interpolator
   end
 
   always_ff @(posedge clk) begin
-    if (interp_start) begin
+    if (start_late) begin
       phase <= 4'd15;
     end else begin
       phase <= phase_next;

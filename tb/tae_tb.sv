@@ -1814,6 +1814,128 @@ module tae_tb;
       end
     endtask
 
+    // LEVEL written after the window capture, while the time is being worked out
+    int level_writes = 0;
+    int level_write_margin = 1000;
+
+    task automatic level_write_record(int c, bit falling, int target, int delay, bit late, bit far);
+      tae_trigger trig;
+      tae_trigger moved;
+      axi_result_t res;
+      logic [11:0] addr;
+      logic [31:0] saved;
+      logic [31:0] level;
+      logic [43:0] expected;
+      logic [43:0] followed;
+      longint n;
+      longint capture_edge;
+      longint first_edge;
+      longint valid_edge;
+      longint start_edge;
+      int step;
+      int offset;
+      bit triggered;
+      string what;
+
+      // ramp to the target phase
+      step = random_range(3, 62);
+      offset = 0;
+      for (int k = 0; k < 60 && offset == 0; k++) begin
+        for (int o = 1; o <= step && offset == 0; o++) begin
+          if (ramp_phase(!falling, falling ? TIME_LO : TIME_HI, o, step) == target) offset = o;
+        end
+        if (offset == 0) step = 3 + (step - 2) % 60;
+      end
+      if (offset == 0) begin
+        bench_error($sformatf("stimulus: no ramp reaches phase %0d", target));
+        return;
+      end
+
+      addr = channel_addr(c, OFFSET_LEVEL);
+      saved = model.level_reg[c];
+      reg_write(ADDR_SEQ, seq_value(0, c, 0, 8'h00));
+      reg_write(ADDR_DELAY, 32'(delay));
+      wait_core(16);
+      arm();
+      n = script_start() + 16 + random_range(0, 7);
+      cross_clear();
+      cross_add(n, !falling, falling ? TIME_LO : TIME_HI, offset, step);
+      crossing_script(c, script_start(), TIME_BOTTOM, TIME_TOP, 16);
+      what = $sformatf("LEVEL write on channel %0d, phase %0d, delay %0d", c, target, delay);
+      what = {what, falling ? ", falling" : ", rising"};
+      what = {what, late ? ", answered after trig_flag" : ", early in the delay"};
+
+      start_edge = edge_count;
+      while (!(model.state inside {SEQ_TRIGGERED, SEQ_HELD} && model.current != null && model.current.n == n)) begin
+        @(negedge clk);
+        if (edge_count - start_edge > 600) begin
+          bench_error($sformatf("%s: no trigger at N=%0d", what, n));
+          flush_quietly();
+          return;
+        end
+      end
+      trig = model.current;
+
+      // The window is captured at the edge that would load trig_flag with no
+      // delay. A write takes about 10 cycles to its response, too long to fit
+      // between trig_flag and trig_time_valid, so it is issued inside the delay.
+      capture_edge = trig.flag_edge - delay;
+      first_edge = late ? trig.flag_edge - 5 : capture_edge + 1;
+      while (edge_count < first_edge) @(negedge clk);
+
+      // HI or LO moved out of the ramp or across it. The value the channel
+      // settles at stays on the same side of both levels, so h holds.
+      level = saved;
+      if (falling) level[7:0] = far ? 8'h00 : 8'hE8;
+      else level[15:8] = far ? 8'hFF : 8'h18;
+      moved = new();
+      moved.n = trig.n;
+      moved.channel = trig.channel;
+      moved.rising = trig.rising;
+      moved.level = falling ? level[7:0] : level[15:8];
+      expected = model.trigger_time(trig);
+      followed = model.trigger_time(moved);
+      if (followed == expected) begin
+        bench_error($sformatf("stimulus: %s, LEVEL 0x%0h gives the same time", what, level));
+      end
+
+      axi_run(write_op(addr, level), res);
+      if (res.dropped || res.bresp !== 2'b00) begin
+        bench_error($sformatf("%s: write of 0x%0h got response %b", what, level, res.bresp));
+      end
+      apply_write(addr, level, res);
+
+      wait_trigger_done(600, triggered);
+      if (!triggered) begin
+        bench_error($sformatf("%s: no trigger time", what));
+        reg_write(addr, saved);
+        flush_quietly();
+        return;
+      end
+
+      // The write may act from the edge after it is presented and has acted
+      // by its response, which must come 2 cycles before trig_time_valid.
+      valid_edge = model.interp_idle_edge;
+      if (res.start_edge + 1 < capture_edge + 2 || res.b_edge + 2 > valid_edge || (late && res.b_edge <= trig.flag_edge)) begin
+        bench_error($sformatf("stimulus: %s, write over edges %0d-%0d, capture at %0d, trig_flag at %0d, trig_time_valid at %0d",
+                              what, res.start_edge + 1, res.b_edge, capture_edge, trig.flag_edge, valid_edge));
+      end
+      if (valid_edge - res.b_edge < level_write_margin) level_write_margin = int'(valid_edge - res.b_edge);
+      if (trig_time === followed) begin
+        bench_error($sformatf("%s: trig_time 0x%0h follows LEVEL 0x%0h written over edges %0d-%0d, expected 0x%0h from 0x%0h captured at edge %0d",
+                              what, trig_time, level, res.start_edge + 1, res.b_edge, expected, saved, capture_edge));
+      end
+      level_writes++;
+
+      reg_check(addr);
+      trigger_registers_check();
+      reg_write(addr, saved);
+      reg_write(ADDR_CMD, 32'h2);
+      wait_core(8);
+      park(c, !falling);
+      wait_core(4);
+    endtask
+
     task automatic test_trigger_time();
         longint n;
       int step;
@@ -1972,6 +2094,21 @@ module tae_tb;
       timed_record(0, "trigger with a delay of 100 cycles");
       reg_write(ADDR_DELAY, 32'd0);
       cases++;
+
+      // LEVEL written after the capture, early in the delay and up to trig_time_valid
+      quiet_begin();
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_qualifier(c, 8'(TIME_HI), 8'(TIME_LO), 0, c % 2, 24'd0, 24'hFFFFFF);
+        park(c, c % 2);
+      end
+      quiet_end();
+      for (int i = 0; i < 16; i++) begin
+        level_write_record(i % 2 + 2 * ((i / 2) % 2), i % 2, 2 + (5 * i) % 14, 20 + i, i >= 8, (i / 4) % 2);
+        cases++;
+      end
+      reg_write(ADDR_DELAY, 32'd0);
+      $display("BENCH trigger_time: %0d LEVEL writes after the capture, closest response %0d cycles before trig_time_valid",
+               level_writes, level_write_margin);
       $display("BENCH trigger_time: %0d records, %0d times checked, worst interpolation %0d cycles", cases, times_checked, worst_interp_latency);
     endtask
 
