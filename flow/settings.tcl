@@ -361,7 +361,15 @@ set hold_margin 0.05
 set legalize_displacement {1500 300}
 
 # Routing
-set layer_adjustments {met1 0.4 met2 0.2 met3 0.2 met4 0.2}
+# The adjustments keep part of each layer's tracks out of the global route for the detailed router.
+# met1 keeps 40%, since the cells' own pins and rails take much of it. At 20% on the vertical layers,
+# strip B's south end used 100 to 125% of its met2 and met4 capacity, and the global router sent
+# about a dozen nets from there over the macros beside it (288 of run 46's 609 markers lay over
+# macros, at zero capacity). The detailed router then cleared strip B itself, while the nets over the
+# macros kept about 80 of its 400 markers to the end. At 10% on met2 and met4 the overflow after
+# repair fell from 769 to 177 on run 46's tree, with 13 markers over the macros after iteration 5 of
+# the detailed route against 179 (run 50).
+set layer_adjustments {met1 0.4 met2 0.1 met3 0.2 met4 0.1}
 set route_overflow record
 # Ten extra iterations left less overflow than thirty on run 18's tree (83,290 against 108,679):
 # on a block that cannot be routed clean, further rip-up and reroute only spreads the detours.
