@@ -192,8 +192,9 @@ Review of the third floorplan
 The third floorplan was reviewed before it was built, against the
 requirements and its plan, by working its cuts, edges, straps and bands
 through the floorplan-stage database. Track counts use the flow's
-global-routing adjustments (met1 0.4, met2 to met4 0.2), which leave 2.94
-horizontal tracks per um of gap height where the raw count is 4.41.
+global-routing adjustments of that time (met1 0.4, met2 to met4 0.2), which
+leave 2.94 horizontal tracks per um of gap height where the raw count is
+4.41.
 
 ======  ==============================================  ========  =================================================  ===============================
 id      failing case                                    severity  fix                                                covered by
@@ -258,16 +259,21 @@ CL-4   units split across macros: 78% of the           serious   one region per 
                                                                  pins at each word's crossing; the words that pass  after the end bands (run
                                                                  round an end of column R held in end bands;        record 15); run 38: 750 over
                                                                  repair buffers and clock drivers of nets across    the south macro; run 42: 128
-                                                                 column R moved to the crossings' mouths, and the   in all of column R (run record
-                                                                 outline's second step for column R's gaps          18); run 46: 400 router
-                                                                                                                    markers, 319 at the macros'
-                                                                                                                    pin edges, open
+                                                                 column R moved to the crossings' mouths, the       in all of column R (run record
+                                                                 outline's second step for column R's gaps, and     18); run 46: 400 router
+                                                                 10% of met2 and met4 held back in global routing   markers, 319 at the macros'
+                                                                 instead of 20%, so that strip B's south end no     pin edges; run 52: 276, none
+                                                                 longer spills over the macros                      over the macros, 274 at column
+                                                                                                                    R's pin stubs, open
 CL-5   RTL crossings: one word dominating a cut        serious   the window bus narrowed to the eight samples the   commits of this closure; bench,
        (the window chain, 128 of the 175 nets                    taps read, and its chain put in floorplan order    coverage and mutants pass
        between channels 2 and 3)                                 (channels 1, 2, 0, 3)
 CL-6   setup: trigger_sample into trig_time at         serious   N - 1 formed in two 20-bit halves on the window    placed WNS -0.32 ns (run 24),
-       -1.33 ns placed, a 40-bit borrow chain of                 clock, so trig_time loads through a mux; no        +0.49 ns (run 26)
-       12.8 ns                                                   cycle added
+       -1.33 ns placed, a 40-bit borrow chain of                 clock, so trig_time loads through a mux; no        +0.49 ns (run 26); run 52:
+       12.8 ns; after it the window chain (-0.92 ns              cycle added there. The window parts are            the window chain out of the
+       at sign-off in run 46)                                    registered in each channel before the chain, one   worst endpoints, TNS -5.76 ns
+                                                                 of the interpolator's two spare cycles (11 of 12)  against -36.33; -0.89 ns in
+                                                                                                                    the sequencer, open
 CL-7   hold at the readout's clock-gate enables        serious   rd_clk tree from the north pin with the readout,   tree stage on run 25's
        (-0.47 ns ss) and removal on its reset tree;              each read row and every clk1 pin on heads of       placement (run record 13):
        rd_clk port skew 1.64 ns                                  their own and the ends lined up, so the capture    enable hold +1.411 ns, port
@@ -277,7 +283,8 @@ CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers b
        block against 3.5 ns                                      count taken out after the tree, gates on twins     placement: 2.563 ns, skew
                                                                  without a tree, sizes by query                     0.344 ns; run 28: 2.810 ns;
                                                                                                                     run 46 on the near-clean route:
-                                                                                                                    3.512 ns, skew 0.500 ns, open
+                                                                                                                    3.512 ns, skew 0.500 ns; run
+                                                                                                                    52: 3.533 ns, 0.546 ns, open
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate

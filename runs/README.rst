@@ -55,6 +55,13 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 45   clean checkout, 7cce284     global placement    --        --        --      --          --      29.4%          18
 46   release 1.1, 99f3079        sign-off            -0.92     -36.33    +0.021  749         269     29.5%          18
 47   column R 0.46 um west       detailed route      -0.32     -1.07     +0.15   622         --      29.5%          18
+48   met4 fences at R's pins     detailed route      +0.11     0.00      +0.196  749         --      29.5%          19
+49   antenna repair forced       global route        +0.11     0.00      +0.196  749         --      29.5%          19
+50   met2, met4 adjustment 0.1   detailed route      +0.11     0.00      +0.196  203         --      29.5%          19
+51   window register, 481e70f    global route        +0.07     0.00      +0.169  621         --      30.2%          19
+52   release 1.2, de8971a        sign-off            -0.89     -5.76     -0.052  122         244     30.2%          19
+53   met4, met3 fences           detailed route      +0.11     0.00      +0.196  749         --      29.5%          19
+54   ECO on run 52's route       ECO                 --        --        --      --          --      30.2%          19
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -113,4 +120,11 @@ detailed route (3,560 markers), and run 45 one stopped in global placement;
 figures as for runs 24 to 26. Run 46 is the release run, ``make signoff`` from a clean
 checkout on 14 threads; figures as for run 28. Run 47 is an experiment on commit f307878 from the
 floorplan to iteration 5 of the detailed route; figures as for runs 24 to
-26.
+26. Runs 48, 49, 50 and 53 start from run 46's tree (runs 48 and 53 from its
+global route) and probe the detailed route to iteration 5 or, in run 49, the
+antenna repair; their figures are run 46's as for runs 24 to 26, with run
+50's own overflow. Run 51 is ``make groute`` from a clean clone of commit
+481e70f on 8 threads, and run 52 the release run, ``make signoff`` from a
+clean clone on 14 threads; figures as for runs 24 to 26 and run 28. Run 54
+ran the ECO stage on run 52's routed database with its start condition taken
+out, and stopped in its detailed route.

@@ -1,20 +1,20 @@
 name,figure,value
 tae,bench_channel_msps,640
 tae,bench_cycles,38282
-tae,bench_interp_latency_cycles,10
+tae,bench_interp_latency_cycles,11
 tae,bench_mac_lanes,16
 tae,bench_trigger_latency_cycles,8
-tae,cell_area_um2,406093
+tae,cell_area_um2,410898
 tae,core_area_um2,3.31813e+06
 tae,die_area_um2,3.55636e+06
 tae,excepted_endpoints,108
 tae,exceptions,15
-tae,hold_slack_ns,0.020869
-tae,interp_overhead_cycles,2
+tae,hold_slack_ns,-0.051516
+tae,interp_overhead_cycles,3
 tae,max_delays_ns,12.5
 tae,period_ns,12.5
-tae,power_mw,107.599
-tae,setup_slack_ns,-0.920735
-tae,synth_cells,26429
-tae,timed_endpoints,27030
-tae,wire_length_um,2.60101e+06
+tae,power_mw,108.167
+tae,setup_slack_ns,-0.891121
+tae,synth_cells,27053
+tae,timed_endpoints,28124
+tae,wire_length_um,2.53926e+06
