@@ -239,14 +239,28 @@ module tae_sequencer
     end
   end
 
-  // timebase, counting the word in stage 6
+  // Timebase, counting the word in stage 6. The count is two halves of 19
+  // and 18 bits. word_carry is set exactly while the low half is all ones,
+  // since it is loaded with the low half's next value being all ones, so
+  // the high half steps on the edge where the low half wraps, as one 37-bit
+  // increment would. Neither half's carry chain is longer than 19 bits
+  // (setup paths into word_count in run 52).
+  logic [18:0] word_low;
+  logic [17:0] word_high;
+  logic word_carry;
   logic [36:0] word_count;
+
+  assign word_count = {word_high, word_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_count <= WORD_COUNT_RESET;
+      word_low <= WORD_COUNT_RESET[18:0];
+      word_high <= WORD_COUNT_RESET[36:19];
+      word_carry <= WORD_COUNT_RESET[18:0] == '1;
     end else begin
-      word_count <= word_count + 37'd1;
+      word_low <= word_low + 19'd1;
+      word_high <= word_high + {17'd0, word_carry};
+      word_carry <= word_low == 19'h7FFFE;
     end
   end
 
@@ -402,7 +416,15 @@ module tae_sequencer
     endcase
   end
 
-  assign record_ends = state != STATE_IDLE && state_next == STATE_IDLE;
+  // The record ends where state_next is STATE_IDLE from another state. Both
+  // are written from the state alone, without state_next, so that the
+  // decision, which only chooses between states that stay open, is not in
+  // their cones (setup paths into arm_pending and bank_flush in run 52).
+  logic held_next;
+
+  assign record_ends = (state == STATE_ARMING && command_flush) || (recording && discard) ||
+      (state == STATE_RETURNING && !bank_done);
+  assign held_next = handover || (state == STATE_HELD && !bank_done && rd_active);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -681,8 +703,8 @@ module tae_sequencer
       bank_ready <= 1'b0;
       bank_flush <= 1'b0;
     end else begin
-      bank_ready <= state_next == STATE_HELD;
-      bank_flush <= state_next == STATE_HELD && (bank_flush || held_discard);
+      bank_ready <= held_next;
+      bank_flush <= held_next && (bank_flush || held_discard);
     end
   end
 

@@ -137,6 +137,49 @@ module tae_trigger_decision
     endcase
   end
 
+  // The trigger and the event total come from a thermometer code of the
+  // candidates: at_least[k] is set when k or more are set. A sorting network
+  // of AND and OR gates (Batcher's odd-even merge, depth 6) gives it, so
+  // that neither waits for the running count in sample order (setup paths
+  // into open_low and remaining in run 52). The running count still gives
+  // the position, channel and direction of the hit.
+  localparam int COMPARATORS = 19;
+  localparam int SORT_LOW[COMPARATORS] = '{0, 2, 4, 6, 0, 1, 4, 5, 1, 5, 0, 1, 2, 3, 2, 3, 1, 3, 5};
+  localparam int SORT_HIGH[COMPARATORS] = '{1, 3, 5, 7, 2, 3, 6, 7, 2, 6, 4, 5, 6, 7, 4, 5, 2, 4, 6};
+
+  logic [7:0] sorted;
+  logic [8:1] at_least;
+  logic [15:0] trigger_at;
+
+  // each comparator leaves the AND at its lower and the OR at its upper index
+  always_comb begin
+    logic low_bit;
+    sorted = candidates;
+    for (int comparator = 0; comparator < COMPARATORS; comparator++) begin
+      low_bit = sorted[SORT_LOW[comparator]] & sorted[SORT_HIGH[comparator]];
+      sorted[SORT_HIGH[comparator]] = sorted[SORT_LOW[comparator]] | sorted[SORT_HIGH[comparator]];
+      sorted[SORT_LOW[comparator]] = low_bit;
+    end
+  end
+
+  for (genvar count = 1; count <= 8; count++) begin : g_at_least
+    assign at_least[count] = sorted[8-count];
+  end
+
+  for (genvar count = 0; count < 16; count++) begin : g_trigger_at
+    if (count >= 1 && count <= 8) begin : g_possible
+      assign trigger_at[count] = remaining[3:0] == 4'(count) && at_least[count];
+    end else begin : g_impossible
+      assign trigger_at[count] = 1'b0;
+    end
+  end
+
+  assign trigger = remaining[15:4] == '0 && trigger_at != '0;
+  assign event_total = {at_least[8], at_least[4] && !at_least[8],
+      (at_least[2] && !at_least[4]) || (at_least[6] && !at_least[8]),
+      (at_least[1] && !at_least[2]) || (at_least[3] && !at_least[4]) ||
+      (at_least[5] && !at_least[6]) || (at_least[7] && !at_least[8])};
+
   // count in sample order
   logic [7:0][3:0] running_count;
   logic [7:0] hit;
@@ -152,9 +195,6 @@ module tae_trigger_decision
       hit[index] = candidates[index] && remaining[15:4] == '0 && running_count[index] == remaining[3:0];
     end
   end
-
-  assign event_total = running_count[7];
-  assign trigger = hit != '0;
 
   // the hit is one-hot, so its fields are ORed together
   always_comb begin
