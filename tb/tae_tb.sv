@@ -1814,6 +1814,72 @@ module tae_tb;
       end
     endtask
 
+    // EVENT mode on channel c, with event_counts[j] events in the j-th busy word
+    task automatic counted_record(int c, int event_counts[$], int count);
+      longint base;
+      longint offsets[$];
+      longint events[$];
+      longint rises[$];
+      longint falls[$];
+      longint n;
+      bit negative;
+      bit triggered;
+      string what;
+
+      // Four events is the most one channel can raise in a word, since h must
+      // change back between two of them. A quiet word follows each busy word,
+      // so that one-sample pulses never touch across a word boundary.
+      foreach (event_counts[j]) begin
+        logic [7:0] mask;
+        do begin
+          mask = 8'(random32());
+        end while ($countones(mask) != event_counts[j] || (mask & (mask >> 1)) != 0);
+        for (int p = 0; p < POSITIONS; p++) begin
+          if (mask[p]) offsets.push_back(16 * (j + 1) + p);
+        end
+      end
+      if (count < 1 || count > offsets.size()) begin
+        bench_error($sformatf("stimulus: EVENT_COUNT %0d with %0d events", count, offsets.size()));
+        return;
+      end
+
+      negative = c % 2;
+      reg_write(ADDR_SEQ, seq_value(0, c, 0, 8'h00));
+      reg_write(ADDR_EVENT_COUNT, 32'(count));
+      wait_core(16);
+      arm();
+      base = word_start();
+      foreach (offsets[i]) events.push_back(base + offsets[i]);
+
+      // rising edges for the positive polarity, falling ones for the negative
+      foreach (events[i]) begin
+        rises.push_back(negative ? events[i] - 1 : events[i]);
+        falls.push_back(negative ? events[i] : events[i] + 1);
+      end
+      pulse_script(c, base, rises, falls, events[events.size() - 1] + 24);
+      n = events[count - 1];
+      what = $sformatf("EVENT_COUNT %0d on channel %0d, events per word", count, c);
+      foreach (event_counts[j]) what = {what, $sformatf(" %0d", event_counts[j])};
+      what = {what, $sformatf(", N=%0d", n)};
+      $display("BENCH trigger_time: %s", what);
+
+      wait_trigger_done(600, triggered);
+      if (!triggered) begin
+        bench_error($sformatf("%s: no trigger", what));
+        flush_quietly();
+        park(c, 0);
+        return;
+      end
+      if (model.current.n != n || model.current.channel != c || model.current.rising != !negative) begin
+        bench_error($sformatf("%s: the model triggered at N=%0d on channel %0d", what, model.current.n, model.current.channel));
+      end
+      trigger_registers_check();
+      reg_write(ADDR_CMD, 32'h2);
+      wait_core(8);
+      park(c, 0);
+      wait_core(4);
+    endtask
+
     // LEVEL written after the window capture, while the time is being worked out
     int level_writes = 0;
     int level_write_margin = 1000;
@@ -2078,6 +2144,20 @@ module tae_tb;
         timed_record(2, $sformatf("A then B, case %0d", variant));
         cases++;
       end
+
+      // EVENT_COUNT reached in a word after one of four events, on each channel
+      quiet_begin();
+      for (int c = 0; c < CHANNELS; c++) begin
+        set_qualifier(c, 8'(TIME_HI), 8'(TIME_LO), 0, c % 2, 24'd0, 24'hFFFFFF);
+        park(c, 0);
+      end
+      quiet_end();
+      counted_record(0, '{4, 2, 3}, 8);
+      counted_record(1, '{4, 1}, 5);
+      counted_record(2, '{1, 4, 4, 2}, 10);
+      counted_record(3, '{4, 4, 4, 4, 3}, 18);
+      counted_record(0, '{3, 4}, 6);
+      cases += 5;
       reg_write(ADDR_EVENT_COUNT, 32'd1);
 
       // a delay moves the flag and REC_TRIGGER but not the time

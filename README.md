@@ -155,9 +155,9 @@ follows from the frozen netlist by the 46% rule of the specification:
 | starting utilization | 46.0% |
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test (runs/09_rtl_freeze.rst). Four have been made since, each with
-its report in the commit and in the run record (runs/12_third_floorplan.rst
-and runs/19_window_register.rst):
+failing test (runs/09_rtl_freeze.rst). Five have been made since, each with
+its report in the commit and in the run record (runs/12_third_floorplan.rst,
+runs/19_window_register.rst and runs/20_sequencer_timing.rst):
 
 | change | reason | commit |
 |---|---|---|
@@ -165,6 +165,7 @@ and runs/19_window_register.rst):
 | window bus narrowed to the eight samples the taps read | half of the bus drove nothing, 64 of the 128 nets of the longest unit pair in run 21's routing demand | 36120a7 |
 | window chain in floorplan order | the chain ran up and down strip A three times | 4cb2c02 |
 | window parts registered in the channels before the chain | the select fanout and the chain took 12.3 ns at ss on the routed block (run 46, -0.92 ns) | 481e70f |
+| sequencer decision by thermometer code, record end and hand-over without `state_next`, word count in two halves | the worst 18 setup endpoints of the routed block, -0.89 ns at ss (run 52); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh` | a4e9256 |
 
 The first three bring the synthesized area to 306,562 um2. Since commit 99f3079 synthesis also
 leaves out the a222oi_1 cell, whose pins the detailed router could not reach (run record 18), for
