@@ -13,8 +13,9 @@ global_connect
 check_placement
 
 # Route
+# The access points are those that groute.tcl computed and moved.
 detailed_route -droute_end_iter $droute_iterations -output_drc $out/reports/7_droute_drc.rpt -output_maze $out/logs/7_droute_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1 -no_pin_access
 
 # Antennas and markers
 check_antennas -report_file $out/reports/7_antenna.rpt

@@ -13,18 +13,24 @@ close $channel
 if {![regexp -line {^drc_markers (\d+)$} $text -> start_markers]} { error "eco: no drc_markers line in reports/7_droute.rpt" }
 
 # Unfinished route
-# On a route that still has markers, a round re-routes the repaired nets through the same overflow
-# and made it worse (run 21: 108,791 markers became 206,682). With route_overflow set to "record" the
-# stage then passes the routed database on unchanged and says so, so that the later stages and
-# sign-off still see the block; with "stop" it fails.
-if {$start_markers > 0} {
+# On a route with many markers, a round re-routes the repaired nets through the same overflow and
+# made it worse (run 21: 108,791 markers became 206,682). Above eco_marker_limit, with route_overflow
+# set to "record", the stage passes the routed database on unchanged and says so, so that the later
+# stages and sign-off still see the block; with "stop" it fails. Run 52's route ended with 276
+# markers, all but two at column R's pin stubs, which the ECO's nets do not cross, so a route of that
+# kind is repaired; its result is still refused below when it has more markers than its input.
+set eco_marker_limit 1000
+if {$start_markers > $eco_marker_limit} {
     if {$route_overflow ne "record"} { error "eco: the detailed route has $start_markers markers" }
     file copy -force $out/7_droute.odb $out/7_eco.odb
     set channel [open $out/reports/7_eco.rpt w]
     puts $channel "eco_skipped 1\ndrc_markers $start_markers"
     close $channel
-    puts "eco: skipped, the detailed route has $start_markers markers; 7_droute.odb passed on unchanged"
+    puts "eco: skipped, the detailed route has $start_markers markers, more than $eco_marker_limit; 7_droute.odb passed on unchanged"
     exit
+}
+if {$start_markers > 0} {
+    puts "eco: the detailed route has $start_markers markers; the ECO runs and is refused if its route has more"
 }
 
 read_corners $out/7_droute.odb
@@ -36,6 +42,34 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use [concat $dont_use_cells $clock_buffer_cells $clock_inverter_cells]
+
+# Nets of the rotated macros' met4 pins
+# Their access points were moved out of the macros before the route (groute.tcl), and a route of
+# this session computes them again, so a net that it routes anew would go back to the edge wiring
+# that left run 52's markers. These nets and the cells on them are kept out of the repair, and the
+# flags are taken off again before each database is written.
+proc hold_macro_nets {block flag} {
+    set nets 0
+    set cells 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock] || [$macro getOrient] ni {R90 R270 MXR90 MYR90}} continue
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+            set layers [lmap pin [[$iterm getMTerm] getMPins] { [[lindex [$pin getGeometry] 0] getTechLayer] getName }]
+            if {"met4" ni $layers} continue
+            $net setDoNotTouch $flag
+            incr nets
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                $inst setDoNotTouch $flag
+                incr cells
+            }
+        }
+    }
+    return [list $nets $cells]
+}
 
 # Extraction
 # Extraction rewrites the wires that it reads (1.9 million wire entries became 0.45 million on run
@@ -170,10 +204,34 @@ proc restore_spacers {block removed edited} {
     return $restored
 }
 
+# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not touch,
+# as run 54 did after 436 s at u_bank1_sample/u_macro/din0[25]. That net's wire is then destroyed and
+# the route run again, four times at most; any other error, or a fifth, fails the stage.
 proc detailed_route_eco {} {
-    global out droute_iterations
-    detailed_route -droute_end_iter $droute_iterations -output_drc $out/reports/7_eco_drc.rpt -output_maze $out/logs/7_eco_maze.log \
-        -drc_report_iter_step 5 -verbose 1
+    global out droute_iterations block
+    for {set attempt 1} {1} {incr attempt} {
+        set log $out/logs/7_eco_route_$attempt.log
+        file delete $log
+        set failed [catch {
+            tee -file $log [list detailed_route -droute_end_iter $droute_iterations -output_drc $out/reports/7_eco_drc.rpt \
+                -output_maze $out/logs/7_eco_maze.log -drc_report_iter_step 5 -verbose 1]
+        } message]
+        if {!$failed} return
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        if {$message ne "DRT-1231" || $attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error "eco: detailed route stopped ($message), attempt $attempt"
+        }
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for pin $pin of DRT-1231" }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on pin $pin of DRT-1231" }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "eco: DRT-1231 at $pin, attempt $attempt; the wire of [$net getName] destroyed and the route run again"
+    }
 }
 
 # Figures before
@@ -194,6 +252,8 @@ foreach round {1 2} {
     set cells [cell_states $block]
     set pins [net_pins $block]
     global_route -start_incremental
+    lassign [hold_macro_nets $block 1] held_nets held_cells
+    puts "eco: round $round, $held_nets nets of rotated macro pins and $held_cells cells on them held"
 
     # Repair on the extracted wires
     # The new nets have no parasitics until they are routed (EST-0027), so the repair is optimistic
@@ -284,6 +344,7 @@ foreach round {1 2} {
     # Database and extraction
     # The database takes its stage name only once the checks below have passed, so that make never
     # takes a failed stage's database for a finished one.
+    hold_macro_nets $block 0
     write_db $out/7_eco_unchecked.odb
     extract_corners $out/7_eco_unchecked.odb $out/7_eco
     set electrical [electrical_violations $out/reports/7_eco_electrical.rpt]
