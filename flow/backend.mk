@@ -18,10 +18,15 @@ $(BUILD)/7_droute.odb: $(call stamp,$(FLOW_DIR)/droute.tcl $(BUILD)/6_groute.odb
 	$(call run_openroad,7_droute,droute)
 
 # ECO on the extracted route
+# The repair and the access points come in one session and the route in a second, because the router
+# keeps the access points that it has read.
 eco: $(BUILD)/7_eco.odb
 
-$(BUILD)/7_eco.odb: $(call stamp,$(FLOW_DIR)/eco.tcl $(BUILD)/7_droute.odb) $(COMMON)
+$(BUILD)/7_eco_edit.odb: $(call stamp,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/access_points.tcl $(BUILD)/7_droute.odb) $(COMMON)
 	$(call run_openroad,7_eco,eco)
+
+$(BUILD)/7_eco.odb: $(call stamp,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_common.tcl $(BUILD)/7_eco_edit.odb) $(COMMON)
+	$(call run_openroad,7_eco_route,eco_route)
 
 # Final database and GDS
 # The DEF is streamed with the kit's cell GDS and the SRAM GDS. The .lyt names its LEFs relative to

@@ -1,0 +1,120 @@
+# ECO, second session: detailed route of the edited block on the stored access points
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+set ::clock_tree_built 1
+
+# Edit figures
+foreach path [list $out/7_eco_edit.odb $out/reports/7_eco_edit.rpt] {
+    if {![file exists $path]} { error "eco_route: $path is missing" }
+}
+set channel [open $out/reports/7_eco_edit.rpt]
+set text [read $channel]
+close $channel
+set edit [dict create]
+foreach name {eco_skipped drc_markers} {
+    if {![regexp -line "^$name (\\d+)\$" $text -> value]} { error "eco_route: no $name line in reports/7_eco_edit.rpt" }
+    dict set edit $name $value
+}
+if {[dict get $edit eco_skipped]} {
+    file copy -force $out/7_droute.odb $out/7_eco.odb
+    file copy -force $out/reports/7_eco_edit.rpt $out/reports/7_eco.rpt
+    puts "eco_route: the ECO was skipped; 7_droute.odb passed on unchanged"
+    exit
+}
+foreach name {antenna_violations repaired_violations cells_added cells_resized cells_removed} {
+    if {![regexp -line "^$name (\\d+)\$" $text -> value]} { error "eco_route: no $name line in reports/7_eco_edit.rpt" }
+    dict set edit $name $value
+}
+set start_markers [dict get $edit drc_markers]
+set start_antennas [dict get $edit antenna_violations]
+
+read_corners $out/7_eco_edit.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route
+# The access points are those of the first session. The router can stop with DRT-1231 (a pin without
+# access point) on a net that the ECO did not touch, as run 54 did after 436 s at
+# u_bank1_sample/u_macro/din0[25]. That net's wire is then destroyed and the route run again, four
+# times at most; any other error, or a fifth, fails the stage.
+for {set attempt 1} {1} {incr attempt} {
+    set log $out/logs/7_eco_route_$attempt.log
+    file delete $log
+    set failed [catch {
+        tee -file $log [list detailed_route -droute_end_iter $droute_iterations -output_drc $out/reports/7_eco_drc.rpt \
+            -output_maze $out/logs/7_eco_maze.log -drc_report_iter_step 5 -verbose 1 -no_pin_access]
+    } message]
+    if {!$failed} break
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {$message ne "DRT-1231" || $attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error "eco_route: detailed route stopped ($message), attempt $attempt"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { error "eco_route: no instance for pin $pin of DRT-1231" }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: no net on pin $pin of DRT-1231" }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "eco_route: DRT-1231 at $pin, attempt $attempt; the wire of [$net getName] destroyed and the route run again"
+}
+set markers [drt::detailed_route_num_drvs]
+
+# Antennas
+# Checked, not repaired: diodes placed here would need access points from another session, and
+# another route. Global routing repairs them on a route without overflow.
+set antennas [llength [antenna_nets $out/reports/7_eco_antenna.rpt]]
+
+# Filler and supplies
+# Only filler cells close the gaps, because a decap cell's li1 and met1 placed after routing can
+# break spacing to the wires. Their prefix tells them from the cells that were put back.
+filler_placement $fill_cells -prefix ECO_FILLER_
+global_connect
+check_placement
+
+# Database and extraction
+# The database takes its stage name only once the checks below have passed, so that make never
+# takes a failed stage's database for a finished one.
+write_db $out/7_eco_unchecked.odb
+extract_corners $out/7_eco_unchecked.odb $out/7_eco
+set electrical [electrical_violations $out/reports/7_eco_electrical.rpt]
+set routed [violation_count $electrical]
+puts "eco_route: $markers markers, $routed violations extracted against [dict get $edit repaired_violations] on the repair's estimate"
+
+# Reports
+report_checks -path_delay max -group_path_count 30 -format end > $out/reports/7_eco_ends.rpt
+report_checks -path_delay min -group_path_count 30 -format end >> $out/reports/7_eco_ends.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $out/reports/7_eco_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $out/reports/7_eco_paths.rpt
+report_design_area
+
+set channel [open $out/reports/7_eco_before.rpt]
+set lines [lmap line [split [string trim [read $channel]] \n] { string cat before_ $line }]
+close $channel
+foreach name {cells_added cells_resized cells_removed} { lappend lines "$name [dict get $edit $name]" }
+lappend lines "drc_markers_before $start_markers" "drc_markers $markers" \
+    "antenna_violations_before $start_antennas" "antenna_violations $antennas"
+foreach {check count} $electrical { lappend lines [format "max_%s_violations %d" $check $count] }
+write_stage_report $out/reports/7_eco.rpt $lines
+
+# Checks
+# The ECO is refused when its route is worse than the one it was given: more DRC markers or more nets
+# over the antenna ratio. With route_overflow set to "record" the routed database then goes on
+# unchanged, and the report says so; with "stop" the stage fails. Timing and electrical figures are
+# reported here and judged at sign-off.
+set worse {}
+if {$markers > $start_markers} { lappend worse "$markers DRC markers after the ECO, $start_markers before" }
+if {$antennas > $start_antennas} { lappend worse "$antennas antenna violations after the ECO, $start_antennas before" }
+if {[llength $worse]} {
+    if {$route_overflow ne "record"} { error "eco_route: [join $worse {; }]" }
+    file copy -force $out/7_droute.odb $out/7_eco.odb
+    set channel [open $out/reports/7_eco.rpt a]
+    puts $channel "eco_refused 1"
+    close $channel
+    puts "eco_route: refused, [join $worse {; }]; 7_droute.odb passed on unchanged"
+    exit
+}
+file rename -force $out/7_eco_unchecked.odb $out/7_eco.odb
