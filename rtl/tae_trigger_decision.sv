@@ -143,9 +143,11 @@ module tae_trigger_decision
   // that neither waits for the running count in sample order (setup paths
   // into open_low and remaining in run 52). The running count still gives
   // the position, channel and direction of the hit.
+
+  // comparators, the first in the low bits, from layer 1 (0-1, 2-3, 4-5, 6-7) to layer 6 (1-2, 3-4, 5-6)
   localparam int COMPARATORS = 19;
-  localparam int SORT_LOW[COMPARATORS] = '{0, 2, 4, 6, 0, 1, 4, 5, 1, 5, 0, 1, 2, 3, 2, 3, 1, 3, 5};
-  localparam int SORT_HIGH[COMPARATORS] = '{1, 3, 5, 7, 2, 3, 6, 7, 2, 6, 4, 5, 6, 7, 4, 5, 2, 4, 6};
+  localparam logic [3*COMPARATORS-1:0] SORT_LOW = {3'd5, 3'd3, 3'd1, 3'd3, 3'd2, 3'd3, 3'd2, 3'd1, 3'd0, 3'd5, 3'd1, 3'd5, 3'd4, 3'd1, 3'd0, 3'd6, 3'd4, 3'd2, 3'd0};
+  localparam logic [3*COMPARATORS-1:0] SORT_HIGH = {3'd6, 3'd4, 3'd2, 3'd5, 3'd4, 3'd7, 3'd6, 3'd5, 3'd4, 3'd6, 3'd2, 3'd7, 3'd6, 3'd3, 3'd2, 3'd7, 3'd5, 3'd3, 3'd1};
 
   logic [7:0] sorted;
   logic [8:1] at_least;
@@ -156,9 +158,9 @@ module tae_trigger_decision
     logic low_bit;
     sorted = candidates;
     for (int comparator = 0; comparator < COMPARATORS; comparator++) begin
-      low_bit = sorted[SORT_LOW[comparator]] & sorted[SORT_HIGH[comparator]];
-      sorted[SORT_HIGH[comparator]] = sorted[SORT_LOW[comparator]] | sorted[SORT_HIGH[comparator]];
-      sorted[SORT_LOW[comparator]] = low_bit;
+      low_bit = sorted[SORT_LOW[3*comparator +: 3]] & sorted[SORT_HIGH[3*comparator +: 3]];
+      sorted[SORT_HIGH[3*comparator +: 3]] = sorted[SORT_LOW[3*comparator +: 3]] | sorted[SORT_HIGH[3*comparator +: 3]];
+      sorted[SORT_LOW[3*comparator +: 3]] = low_bit;
     end
   end
 
