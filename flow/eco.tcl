@@ -28,6 +28,8 @@ if {$start_markers > $eco_marker_limit} {
     puts $channel "eco_skipped 1\ndrc_markers $start_markers"
     close $channel
     file copy -force $out/7_droute.odb $out/7_eco_edit.odb
+    # The copy keeps the route's date, which make would take for a stale stage.
+    file mtime $out/7_eco_edit.odb [clock seconds]
     puts "eco: skipped, the detailed route has $start_markers markers, more than $eco_marker_limit"
     exit
 }

@@ -17,6 +17,8 @@ foreach name {eco_skipped drc_markers} {
 }
 if {[dict get $edit eco_skipped]} {
     file copy -force $out/7_droute.odb $out/7_eco.odb
+    # The copy keeps the route's date, which make would take for a stale stage.
+    file mtime $out/7_eco.odb [clock seconds]
     file copy -force $out/reports/7_eco_edit.rpt $out/reports/7_eco.rpt
     puts "eco_route: the ECO was skipped; 7_droute.odb passed on unchanged"
     exit
@@ -111,6 +113,7 @@ if {$antennas > $start_antennas} { lappend worse "$antennas antenna violations a
 if {[llength $worse]} {
     if {$route_overflow ne "record"} { error "eco_route: [join $worse {; }]" }
     file copy -force $out/7_droute.odb $out/7_eco.odb
+    file mtime $out/7_eco.odb [clock seconds]
     set channel [open $out/reports/7_eco.rpt a]
     puts $channel "eco_refused 1"
     close $channel
