@@ -263,8 +263,9 @@ CL-4   units split across macros: 78% of the           serious   one region per 
                                                                  outline's second step for column R's gaps, and     18); run 46: 400 router
                                                                  10% of met2 and met4 held back in global routing   markers, 319 at the macros'
                                                                  instead of 20%, so that strip B's south end no     pin edges; run 52: 276, none
-                                                                 longer spills over the macros                      over the macros, 274 at column
-                                                                                                                    R's pin stubs, open
+                                                                 longer spills over the macros; the access points   over the macros, 274 at column
+                                                                 of the rotated macros' met4 pins moved 1 um out    R's pin stubs; run 56: 33, none
+                                                                 of the macros before the detailed route            at the pin edges, open
 CL-5   RTL crossings: one word dominating a cut        serious   the window bus narrowed to the eight samples the   commits of this closure; bench,
        (the window chain, 128 of the 175 nets                    taps read, and its chain put in floorplan order    coverage and mutants pass
        between channels 2 and 3)                                 (channels 1, 2, 0, 3)
@@ -273,7 +274,9 @@ CL-6   setup: trigger_sample into trig_time at         serious   N - 1 formed in
        12.8 ns; after it the window chain (-0.92 ns              cycle added there. The window parts are            the window chain out of the
        at sign-off in run 46)                                    registered in each channel before the chain, one   worst endpoints, TNS -5.76 ns
                                                                  of the interpolator's two spare cycles (11 of 12)  against -36.33; -0.89 ns in
-                                                                                                                    the sequencer, open
+                                                                 (481e70f). The sequencer's decision counts by a    the sequencer; run 56: -0.513
+                                                                 thermometer code, and its word count is two        ns on 15 endpoints, TNS -2.72
+                                                                 halves with a registered carry (a4e9256)           ns, open
 CL-7   hold at the readout's clock-gate enables        serious   rd_clk tree from the north pin with the readout,   tree stage on run 25's
        (-0.47 ns ss) and removal on its reset tree;              each read row and every clk1 pin on heads of       placement (run record 13):
        rd_clk port skew 1.64 ns                                  their own and the ends lined up, so the capture    enable hold +1.411 ns, port
@@ -284,7 +287,8 @@ CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers b
                                                                  without a tree, sizes by query                     0.344 ns; run 28: 2.810 ns;
                                                                                                                     run 46 on the near-clean route:
                                                                                                                     3.512 ns, skew 0.500 ns; run
-                                                                                                                    52: 3.533 ns, 0.546 ns, open
+                                                                                                                    52: 3.533 ns, 0.546 ns; run
+                                                                                                                    56: 3.438 ns, 0.522 ns, met
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate

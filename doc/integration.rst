@@ -8,11 +8,13 @@ edge on met2 and met3, and its supply pins are the met5 straps of its power
 grid. It runs from three clocks, core_clk at 80 MHz, axi_clk at 40 MHz and
 rd_clk at 50 MHz, and it has three active-low resets.
 
-The block is not signed off. Each figure on this page names its run. Run 52
-is release 1.2, a ``make signoff`` from a clean checkout of commit de8971a,
-and the IR drop, the clock trees and the sign-off figures under Open items
-are its own. The outline, the pins and the supply straps are those read on
-run 46 (release 1.1), whose floorplan script run 52 runs unchanged. The other
+The block is not signed off. Each figure on this page names its run. Run 56
+is the best block, the global and detailed route of run 55's clean-checkout
+build of the same netlist with the access points moved out of the rotated
+macros, and ``make signoff`` on it (see the README). The IR drop, the clock
+trees and the sign-off figures under Open items are its own. The outline, the
+pins and the supply straps are those read on run 46 (release 1.1), whose
+floorplan script runs 52 and 56 run unchanged. The other
 figures (port slacks, reset removal, scan shift and power) are still those of
 run 33 (release 1.0, commit a86ec9e), measured on the first outline step
 (1,453.14 x 2,325.60 um) with the same interfaces, before the window registers
@@ -20,8 +22,9 @@ of run record 19, and they have not been measured again. Where run 33 has no
 report for a figure, the page says that it is not measured.
 
 No route is clean. Run 33's detailed route stopped after two iterations
-with 35,566 markers, run 46's after twelve with 400 and run 52's after twelve
-with 276, nearly all of them at the pin stubs of the rotated macros, so some nets are detoured and a few are shorted. Every
+with 35,566 markers, run 52's after twelve with 276, nearly all of them at
+the pin stubs of the rotated macros, and run 56's after twelve with 33 in
+three small spots of the logic, so a few nets are detoured or shorted. Every
 timing, slew and clock figure on this page rests on such a route. These are
 the clock insertion, skew and mean arrivals, the port, reset and shift
 slacks, and the timing and slew rows under Open items. The outline, the pins
@@ -126,18 +129,18 @@ core's full height, VGND from y 40.56 to 2,342.16 um and VPWR from y 43.28 to
 The specification allows a static IR drop of 3% per rail. In a hierarchy that
 limit is shared between the levels, since the drop in the chip's grid up to
 the block's straps and the drop in the block from the straps to its cells come
-out of the same 3%. In run 52's sign-off the block's share is at most
-11.2 mV, within the 16 mV (a third of the limit) that the specification
+out of the same 3%. In run 56's sign-off the block's share is at most
+10.4 mV, within the 16 mV (a third of the limit) that the specification
 (section Power) keeps for the block.
 
 =========  =========================  ==================================  ======
 rail       limit                      measured                            run
 =========  =========================  ==================================  ======
-VGND       3%                         0.440% (7.91 mV)                    52
-VPWR       3%                         0.622% (11.2 mV)                    52
+VGND       3%                         0.421% (7.58 mV)                    56
+VPWR       3%                         0.577% (10.4 mV)                    56
 =========  =========================  ==================================  ======
 
-In run 52 both worst points lie at x 1,357.46 um between the north-east flat macro
+In run 56 both worst points lie at x 1,357.46 um between the north-east flat macro
 (``u_bank3_peak``) and the core's north edge, at y 2,265.76 um for VGND and
 2,268.48 um for VPWR. The analysis is static and takes each met5 strap as
 an ideal supply over its whole length, so the drop along the straps from the
@@ -166,7 +169,7 @@ branches line up the latest arrivals of all branches, the macros included. The
 axi_clk tree is much shorter and is delayed at its root (two delay cells in
 run 33) until its mean arrival matches core_clk's, so the paths between the
 two time as ordinary one-cycle paths. After routing, axi_clk's mean arrival at
-its port registers is 0.21 ns later than core_clk's at ss (run 52). The SDC times core_clk and
+its port registers is 0.23 ns earlier than core_clk's at ss (run 56). The SDC times core_clk and
 axi_clk with no offset between their pins. Any skew between ``clk`` and
 ``axi_aclk`` at the chip level therefore comes straight off the setup and hold
 slack of those paths. No allowance for it is given, and the slack of these
@@ -179,41 +182,39 @@ SDC's derates, from the pin to every register and macro clock pin:
 =============================================  ======  ===========================  ======
 figure                                         target  measured                     run
 =============================================  ======  ===========================  ======
-core_clk insertion, latest sink                3.5 ns  3.533 ns                     52
-core_clk earliest sink                                 2.987 ns                     52
-core_clk skew, 5,622 registers and 8 macros    0.6 ns  0.546 ns                     52
-core_clk clock gates (not judged)                      2.597 to 3.106 ns            52
-core_clk insertion without derates                     3.365 ns                     52
+core_clk insertion, latest sink                3.5 ns  3.438 ns                     56
+core_clk earliest sink                                 2.916 ns                     56
+core_clk skew, 5,623 registers and 8 macros    0.6 ns  0.522 ns                     56
+core_clk clock gates (not judged)                      2.570 to 3.058 ns            56
+core_clk insertion without derates                     3.275 ns                     56
 =============================================  ======  ===========================  ======
 
-The skew meets its target, but the insertion is 33 ps over its target (latest
-at channel 2's qualifier registers), an open item. At tt the clock slew
-reaches 157 ps on 7 of 6,147 clock pins against the sign-off's 150 ps limit,
-another open item. The port budgets are not counted from the pins but from
+The insertion and the skew meet their targets, and the clock slew at tt
+(146.9 ps at worst) meets the sign-off's 150 ps limit. The port budgets are not counted from the pins but from
 the mean arrival of each clock at the block's registers, which the sign-off
 reports as follows:
 
 =========  ========  ========  ========  ==============  =======================  ======
 clock      ss        tt        ff        port registers  port skew at ss          run
 =========  ========  ========  ========  ==============  =======================  ======
-core_clk   3.175 ns  1.733 ns  1.120 ns  378             0.252 ns (at most 0.5)   52
-axi_clk    3.386 ns  1.792 ns  1.168 ns  83              0.123 ns (at most 0.75)  52
-rd_clk     4.559 ns  2.516 ns  1.646 ns  83              0.447 ns (at most 0.6)   52
+core_clk   3.078 ns  1.684 ns  1.087 ns  377             0.255 ns (at most 0.5)   56
+axi_clk    2.853 ns  1.517 ns  0.989 ns  83              0.112 ns (at most 0.75)  56
+rd_clk     4.601 ns  2.535 ns  1.664 ns  83              0.371 ns (at most 0.6)   56
 =========  ========  ========  ========  ==============  =======================  ======
 
 A neighbour that exchanges data with the block is balanced to these figures.
 Its registers must see the clock edge when the block's registers see it, and
 the chip's tree must therefore reach the neighbour's clock pins later than the
 block's clock pin, by the block's mean arrival. For example, the deserializer
-that drives the sample bus is clocked 3.18 ns (ss, run 52) after the edge at
+that drives the sample bus is clocked 3.08 ns (ss, run 56) after the edge at
 ``clk``, and then has the whole 5.0 ns of the sample bus's input budget for its
 clock-to-output delay and the wire. The memory controller and any other unit on
 a block port balances the same way to the clock of its port, core_clk for the
 trigger outputs, axi_clk for the AXI port and rd_clk for the readout port. A
 neighbour clocked earlier loses the difference from its budget.
 
-In run 52 the port registers of each clock lie within the sign-off's limits
-at every corner, rd_clk's with the least room (0.447 ns against 0.6 ns at
+In run 56 the port registers of each clock lie within the sign-off's limits
+at every corner, rd_clk's with the least room (0.371 ns against 0.6 ns at
 ss).
 
 In scan shift the tester drives all three clock pins at 25 MHz. core_clk and
@@ -359,37 +360,31 @@ So the IR drop figures above, and the paths that start or end at a macro pin
 Open items
 ----------
 
-Run 52's own sign-off fails on two items besides the open ones: the figures
-on record were run 46's, and the open list had no row for clock slew. With
-the open list brought to run 52's figures, the sign-off of its database is
-open rather than failed (see the README's Release 1.2 section). The routing,
-antenna, DRC and LVS checks are open on the unfinished route, the slack,
-clock and electrical checks are open on timing measured over it, and the
-goals check is open on the die area. Three of the project's own checks fail
-on run 52. The clock tree check fails on the core_clk insertion (3.533 ns
-against 3.5 ns, with a skew of 0.546 ns), and the parasitics correlation
-fails because the flow's met3 and met4 capacitance is 10.1% and 12.6% below
-the extraction (10% allowed). The stage margins check fails on endpoints
-that lost more slack after placement and clock tree synthesis than their
-margins allow. The items that bear on integration are these.
+With the open list brought to run 56's figures, the sign-off of its database
+is open rather than failed (see the README). The routing, antenna, DRC and
+LVS checks are open on the unfinished route, the slack and electrical checks
+are open on timing measured over it, and the goals check is open on the die
+area. Two of the project's own checks fail on run 56. The parasitics
+correlation fails because the flow's met4 capacitance is 12.2% below the
+extraction (10% allowed), and the stage margins check fails on endpoints that
+lost more slack after placement and clock tree synthesis than their margins
+allow. The items that bear on integration are these.
 
 ========================  =========================================================  ======
 figure                    value                                                      run
 ========================  =========================================================  ======
-setup                     -0.89 ns at ss inside the block, 18 of 13,261 endpoints,   52
+setup                     -0.513 ns at ss inside the block, 15 of 13,261 endpoints,  56
                           in the sequencer
-hold                      -0.052 ns at ff inside the block, 3 endpoints              52
-core_clk insertion        3.533 ns against 3.5 ns, skew 0.546 ns                     52
-clock slew                157 ps at tt on 7 clock pins, against 150 ps               52
-output slew               up to 1.60 ns at ss on 82 outputs (``trig_count``,         52
-                          ``trig_time``, ``scan_out``, ``s_axi_*``), 9 at tt
-slew and capacitance      2,524 pins over 0.75 ns at ss (up to 2.09 ns), 77 at tt    52
-                          and 9 at ff, and 3 capacitance misses at ss
-route                     global-route overflow of 113, 276 detailed-route           52
-                          markers and 7 shorts in LVS
-DRC and antenna           244 DRC markers, 692 nets over an antenna rule             52
-die area                  3,556,356 um2 against the goal of 3,192,024 um2            52
+slew and capacitance      2,259 pins over 0.75 ns at ss (up to 1.82 ns), 70 at tt    56
+                          and 8 at ff, and 1 capacitance miss at ss
+route                     global-route overflow of 188 after repair, 33              56
+                          detailed-route markers and 6 shorts in LVS
+DRC and antenna           11 DRC markers, 701 nets over an antenna rule              56
+die area                  3,556,356 um2 against the goal of 3,192,024 um2            56
 ========================  =========================================================  ======
+
+Output slew was last listed separately on run 52 (up to 1.60 ns at ss on 82
+outputs), and it is among the slew misses above.
 
 Views
 -----

@@ -62,6 +62,9 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 52   release 1.2, de8971a        sign-off            -0.89     -5.76     -0.052  122         244     30.2%          19
 53   met4, met3 fences           detailed route      +0.11     0.00      +0.196  749         --      29.5%          19
 54   ECO on run 52's route       ECO                 --        --        --      --          --      30.2%          19
+55   sequencer timing, a4e9256   detailed route      -0.84     -15.11    +0.013  118         --      30.2%          20
+56   access points moved out     sign-off            -0.51     -2.72     +0.040  118         11      30.2%          20
+57   ECO on run 56's route       ECO, refused        -1.57     -25.13    +0.007  --          --      30.2%          20
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -127,4 +130,12 @@ antenna repair; their figures are run 46's as for runs 24 to 26, with run
 481e70f on 8 threads, and run 52 the release run, ``make signoff`` from a
 clean clone on 14 threads; figures as for runs 24 to 26 and run 28. Run 54
 ran the ECO stage on run 52's routed database with its start condition taken
-out, and stopped in its detailed route.
+out, and stopped in its detailed route. Run 55 is ``make droute`` from a clean clone of
+commit a4e9256 on 14 threads, stopped in iteration 12 of the detailed route
+(337 markers after iteration 11); its figures are those of the global route,
+as for runs 24 to 26. Run 56 is the global and detailed route with the access
+points moved out of the rotated macros, on run 55's tree, and ``make
+signoff`` in that folder; figures as for run 28. Run 57 is the ECO on run
+56's route, in one session (stopped after iteration 7 of its route) and in
+two; its figures are the flow's extraction after the two-session ECO, which
+the stage refused.

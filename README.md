@@ -10,70 +10,79 @@ AXI4-Lite. It is one flat block on sky130hd with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, built with our own Yosys and
 OpenROAD Tcl flow.
 
-![placed cell density of run 52, column R with units in its gaps, column U in pairs](runs/19_placement_density.png)
+![placed cell density of run 56, column R with units in its gaps, column U in pairs](runs/20_placement_density.png)
 
-**Status: not signed off.** Release 1.2 (run 52) gives SIGNOFF OPEN: the
-detailed route ends its twelve iterations with 276 markers, 274 of them at
-the met4 pin stubs of column R's rotated macros, and everything that depends
-on a clean route stays open. Three floorplans at the outline frozen at RTL
-freeze overflowed in global routing, the last of them the third floorplan of
-run 24 (23,829). The outline then grew at 1.6 by the steps that the routing
-demand asks for, 11.4% more die area in all (section Outline below). On it,
-the end bands, the placement density, the crossings of column R, a free site
-beside the pin-dense cells, a synthesis without a222oi_1 and a global route
-that holds back 10% of met2 and met4 took the detailed route from 35,566
-markers after two iterations (release 1.0, run 33) to 276 after twelve. The
-open items and their figures are in `signoff/pending`, and run 52's recorded
-figures in `runs/signoff.csv`, which the sign-off command writes.
+**Status: not signed off.** The best block is run 56 (next section), which
+gives SIGNOFF OPEN. Its detailed route ends its twelve iterations with 33
+markers in three small spots of the logic, and what depends on a clean route
+stays open. Three floorplans at the outline frozen at RTL freeze overflowed
+in global routing, the last of them the third floorplan of run 24 (23,829).
+The outline then grew at 1.6 by the steps that the routing demand asks for,
+11.4% more die area in all (section Outline below). On it, the end bands, the
+placement density, the crossings of column R, a free site beside the
+pin-dense cells, a synthesis without a222oi_1, a global route that holds back
+10% of met2 and met4 and the access points moved out of the rotated macros
+took the detailed route from 35,566 markers after two iterations (release
+1.0, run 33) to 33 after twelve. The open items and their figures are in
+`signoff/pending`, and run 56's recorded figures in `runs/signoff.csv`, which
+the sign-off command writes.
 
 What is closed: the RTL passes its testbench (the two preloaded runs
-included), coverage and mutants; port registers and core_clk skew (0.546 ns)
-are within their limits; static IR drop is 0.62%; the hand-off views build
-and pass their own check at every mode and corner; scan shifts through all
-18 chains of the final netlist; CI runs in about three minutes. What is
-open: routing and what depends on a clean route (antenna, DRC, LVS,
-electrical, correlation, stage margins), setup (-0.89 ns at ss on 18
-endpoints in the sequencer) and hold (-0.052 ns at ff on 3 endpoints), which
-no stage repairs on routed wires while the route has markers, clock slew at
-tt (157 ps on 7 pins), core_clk insertion (3.533 ns against 3.5 ns) and the
+included), coverage and mutants; hold at every corner; port registers,
+core_clk insertion (3.438 ns) and skew (0.522 ns), and clock slew at tt
+(146.9 ps); static IR drop is 0.58%; the hand-off views build and pass their
+own check at every mode and corner; scan shifts through all 18 chains of the
+final netlist. What is open: routing and what depends on a clean route
+(antenna, DRC, LVS, electrical, correlation, stage margins), setup (-0.513 ns
+at ss on 15 endpoints in the sequencer), which no stage repairs on the
+extracted wires while the ECO's own route is worse than its input, and the
 die-area goal.
+
+## Run 56, the best block
+
+Run 56 is not a release. It is commit 2793ecf, built as follows. Run 55 was
+`make droute` from a fresh clone of commit a4e9256 with an empty HOME on 14
+threads, and it was stopped in the last iteration of its detailed route.
+Run 56 took its build folder up to the clock tree and ran `make signoff` on
+14 threads after the flow's global and detailed route had changed (commits
+885fcad and ad710f0), so only the stages from global routing on ran again;
+the earlier stages' inputs are the same, as their content stamps show.
+Commit 6684c5e then changed the decision's text so that Icarus reads it,
+and synthesis of it gives run 56's netlist byte for byte. The ECO of run 57
+was refused, so the final block is run 56's route. The record is
+runs/20_sequencer_timing.rst. With the open list brought to its figures, the
+sign-off of its database gives
+
+```
+SIGNOFF OPEN tae (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+```
+
+The `--release` form was not run on it. Every open row of `signoff/pending`,
+with its run 56 figure:
+
+| row | figure |
+|---|---|
+| `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
+| `tae:routing` | global route overflow 118 before repair, 188 after; 33 router markers after iteration 12, in the sequencer's decision logic (25), channel 2's qualifier (4) and channel 0's peak unit (4) |
+| `tae:antenna` | 701 nets over the ratio, antenna repair left out on the overflowing route |
+| `tae:drc` | 11 markers, 5 of them spacing at the router's markers and 6 npc.2 |
+| `tae:lvs` | 6 shorts at the router's markers |
+| `tae:slack` | setup -0.513 ns at ss (15 endpoints, the sequencer's event total into `remaining`, and `fill_count`); hold met |
+| `tae:electrical` | 2,259 slew and 1 capacitance misses at ss |
+| `correlation` | met4 C -12.2% against 10% |
+| `stage_margins` | 122, 125 and 1 of the 200 worst endpoints outside the place, tree and global-route margins |
+| `backend_cases` | 12 of 14 bad inputs caught, two cannot be told apart while the plain block fails |
 
 ## Release 1.2
 
 Release 1.2 is not signed off. It is commit de8971a, built by run 52: `make
 signoff` from a fresh clone with an empty HOME, 14 threads, 7,034 s, of
 which 3,224 s in detailed routing (runs/19_window_register.rst). It changes
-against release 1.1 the window path, whose samples each channel now
-registers before the chain into the interpolator (the interpolated time
-comes one cycle later, 11 of the 12 cycles allowed), and the global route's
-layer adjustments. The sign-off in that run ended SIGNOFF FAIL, because the
-open list still held run 46's figures and had no row for clock slew. With
-the open list brought to run 52's figures, the same database gives
-
-```
-SIGNOFF OPEN tae (not signed off): 20 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
-```
-
-The `--release` form, whose bars allow nothing open, was started on this
-database, but its log was not kept with the build folder, so no result of it
-is on record for release 1.2.
-
-Every open row of `signoff/pending`, with its run 52 figure:
-
-| row | figure |
-|---|---|
-| `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
-| `tae:routing` | global route overflow 122 before repair, 113 after; 276 router markers after iteration 12, 274 of them at column R's pin stubs |
-| `tae:antenna` | 692 nets over the ratio, antenna repair left out on the overflowing route |
-| `tae:drc` | 244 markers, 206 of them m4.1 width at the notches in column R's west-edge met4 pins |
-| `tae:lvs` | 7 shorts |
-| `tae:slack` | setup -0.89 ns at ss (18 endpoints, the sequencer's decision logic and word count); hold -0.052 ns at ff (3 endpoints) |
-| `tae:clocks` | clock slew 157 ps at tt on 7 clock pins of channel 2's acquisition unit |
-| `tae:electrical` | 2,524 slew and 3 capacitance misses at ss |
-| `clock_tree` | core_clk insertion 3.533 ns against 3.5 ns, skew 0.546 ns |
-| `correlation` | met3 C -10.1%, met4 C -12.6% against 10% |
-| `stage_margins` | 123, 170 and 4 of the 200 worst endpoints outside the place, tree and global-route margins |
-| `backend_cases` | 12 of 14 bad inputs caught, two cannot be told apart while the plain block fails |
+against release 1.1 the window path and the global route's layer
+adjustments. With its open list it gave SIGNOFF OPEN on routing, antenna,
+DRC, LVS, slack, clocks, electrical and the die-area goal, with 276 router
+markers after twelve iterations (274 at column R's pin stubs) and setup
+-0.89 ns at ss. Its figures stay in run record 19 and in the run table.
 
 ## Release 1.1
 
@@ -111,33 +120,33 @@ at ss. Its figures stay in run record 16 and in the run table.
 
 ## Targets and results
 
-Run 52 is the release run above. Figures are the sign-off's on the extracted
-final block unless noted. Its detailed route ends with 276 markers, so
-slack, clock and electrical figures include the nets at those markers.
+Run 56 is the best block above. Figures are the sign-off's on the extracted
+final block unless noted. Its detailed route ends with 33 markers, so slack
+and electrical figures include the nets at those markers.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample rate per channel | 640 MS/s, every cycle | 640 | run 52, bench `test=workload` |
-| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 52, bench `test=workload` |
-| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 52, bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.07 ns, after the tree -0.01 ns; final -0.89 ns (18 endpoints, the sequencer) | run 52 |
-| hold | 0.05 ns uncertainty, every corner | final -0.052 ns at ff (3 endpoints, scan data of channel 3's pack register) | run 52 |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.533 ns, 0.546 ns over 5,630 registers and macros | run 52, `scripts/clock_tree.tcl` |
-| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.252 ns core_clk, 0.123 ns axi_clk, 0.447 ns rd_clk (bound 0.6 ns), at ss | run 52, sign-off |
-| clock slew | 150 ps at tt | 157 ps on 7 of 6,147 pins | run 52, sign-off |
-| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 52 |
-| starting utilization | 46% at RTL freeze | 30.2% of 314,776 um2 on the grown outline | run 52 |
-| placed cells | about 38,000 | 32,796 with taps (16 lanes) | run 52, sign-off |
-| global route overflow | none | 122 before repair, 113 after | run 52 |
-| detailed route | no violations | 276 router markers, 244 DRC markers, 7 shorts, 692 antenna nets | run 52, sign-off |
-| static IR drop | 3% per rail | 0.62% (11.2 mV) | run 52, sign-off |
-| correlation, per-layer R and C | 10% | met3 C -10.1%, met4 C -12.6% | run 52, `scripts/correlation.tcl` |
-| stage margins, 200 worst endpoints | within each stage's margin | 123, 170 and 4 outside (place, tree, global route) | run 52, `scripts/stage_margins.tcl` |
-| coverage, lines and branches | 90% | 99.8%, 98.8% | run 52, sign-off `coverage` |
-| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 52, sign-off `mutants` |
-| no control output unknown after each reset | all | 64 of 64 checks | run 52, `scripts/four_state.sh` |
-| scan shift through every chain | 18 chains | 18 of 18 on run 52's final netlist | run 52, `scripts/scan_shift.sh` |
-| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 52, `scripts/check_views.tcl` |
+| sample rate per channel | 640 MS/s, every cycle | 640 | run 56, bench `test=workload` |
+| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 56, bench `test=workload` |
+| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 56, bench `test=workload` |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.19 ns, after the tree -0.15 ns, after global routing -0.84 ns; final -0.513 ns (15 endpoints, the sequencer) | runs 55 and 56 |
+| hold | 0.05 ns uncertainty, every corner | final +0.040 ns at ff | run 56 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.438 ns, 0.522 ns over 5,631 registers and macros | run 56, `scripts/clock_tree.tcl` |
+| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.371 ns at worst over the three clocks | run 56, sign-off |
+| clock slew | 150 ps at tt | 146.9 ps | run 56, sign-off |
+| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 56 |
+| starting utilization | 46% at RTL freeze | 30.2% of 314,905 um2 on the grown outline | run 56 |
+| placed cells | about 38,000 | 32,947 with taps (16 lanes) | run 56, sign-off |
+| global route overflow | none | 118 before repair, 188 after | runs 55 and 56 |
+| detailed route | no violations | 33 router markers, 11 DRC markers, 6 shorts, 701 antenna nets | run 56, sign-off |
+| static IR drop | 3% per rail | 0.58% (10.4 mV) | run 56, sign-off |
+| correlation, per-layer R and C | 10% | met4 C -12.2% (met3 -9.5%) | run 56, `scripts/correlation.tcl` |
+| stage margins, 200 worst endpoints | within each stage's margin | 122, 125 and 1 outside (place, tree, global route) | run 56, `scripts/stage_margins.tcl` |
+| coverage, lines and branches | 90% | 99.8%, 98.8% | run 56, sign-off `coverage` |
+| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 56, sign-off `mutants` |
+| no control output unknown after each reset | all | 64 of 64 checks | commit 6684c5e's RTL, `scripts/four_state.sh` |
+| scan shift through every chain | 18 chains | 18 of 18 on run 56's final netlist | run 56, `scripts/scan_shift.sh` |
+| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 56, `scripts/check_views.tcl` |
 
 ## RTL freeze
 
@@ -165,7 +174,7 @@ runs/19_window_register.rst and runs/20_sequencer_timing.rst):
 | window bus narrowed to the eight samples the taps read | half of the bus drove nothing, 64 of the 128 nets of the longest unit pair in run 21's routing demand | 36120a7 |
 | window chain in floorplan order | the chain ran up and down strip A three times | 4cb2c02 |
 | window parts registered in the channels before the chain | the select fanout and the chain took 12.3 ns at ss on the routed block (run 46, -0.92 ns) | 481e70f |
-| sequencer decision by thermometer code, record end and hand-over without `state_next`, word count in two halves | the worst 18 setup endpoints of the routed block, -0.89 ns at ss (run 52); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh` | a4e9256 |
+| sequencer decision by thermometer code, record end and hand-over without `state_next`, word count in two halves | the worst 18 setup endpoints of the routed block, -0.89 ns at ss (run 52); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh` | a4e9256, 6684c5e |
 
 The first three bring the synthesized area to 306,562 um2. Since commit 99f3079 synthesis also
 leaves out the a222oi_1 cell, whose pins the detailed router could not reach (run record 18), for
@@ -227,7 +236,8 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit 99f3079 with an empty HOME, `.ci/run` passed in 173 s.
+fresh clone of commit 2793ecf with an empty HOME, `.ci/run` passed in 446 s,
+while a sign-off run shared the machine (173 s alone on commit 99f3079).
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
