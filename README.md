@@ -40,12 +40,14 @@ die-area goal.
 
 ## Run 56, the best block
 
-Run 56 is not a release. It is commit 2793ecf, built as follows. Run 55 was
+Run 56 is not a release. Its recorded sign-off ran on commit 2793ecf, and
+the block was built as follows. Run 55 was
 `make droute` from a fresh clone of commit a4e9256 with an empty HOME on 14
 threads, and it was stopped in the last iteration of its detailed route.
 Run 56 took its build folder up to the clock tree and ran `make signoff` on
-14 threads after the flow's global and detailed route had changed (commits
-885fcad and ad710f0), so only the stages from global routing on ran again;
+14 threads at commit ad710f0, after the flow's global and detailed route and
+its ECO had changed (commits 885fcad and ad710f0), so only the stages from
+global routing on ran again;
 the earlier stages' inputs are the same, as their content stamps show.
 Commit 6684c5e then changed the decision's text so that Icarus reads it,
 and synthesis of it gives run 56's netlist byte for byte. The ECO of run 57
@@ -236,8 +238,7 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit 2793ecf with an empty HOME, `.ci/run` passed in 446 s,
-while a sign-off run shared the machine (173 s alone on commit 99f3079).
+fresh clone of commit 8ab43a2 with an empty HOME, `.ci/run` passed in 212 s.
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
