@@ -209,9 +209,11 @@ proc crossing_side {x} {
 # For a root in the middle of its strip, the heads are cut by height into runs, and each run's
 # driver stands next to the root, so that the root drives only these and each run carries its own
 # long wire. A run that reaches further than spine_reach gets a relay at its head nearest to the
-# root, or its far end is too slow an edge. For a root at one end of a long strip, the runs are
-# compact groups of heads, and their drivers are chained down the strip below the root, so that no
-# net spans the whole strip.
+# root, or its far end is too slow an edge. The runs that start at the mouth of a crossing share a
+# lead driver beside the root, one for each mouth. The root alone drove 21 drivers and about 0.8 pF
+# of wire to the mouths, with a 1.2 ns edge and 0.9 ns of delay after routing (run 62). For a root
+# at one end of a long strip, the runs are compact groups of heads, and their drivers are chained
+# down the strip below the root, so that no net spans the whole strip.
 proc add_runs {clock tag names root_net x y chained} {
     global block spine_heads spine_span spine_reach spine_buffers crossing_west
     set points [lmap name $names { list {*}[centre [$block findInst $name]] $name }]
@@ -230,6 +232,7 @@ proc add_runs {clock tag names root_net x y chained} {
     set master [lindex $spine_buffers end]
     set reach [ord::microns_to_dbu $spine_reach]
     set spines {}
+    set leads [dict create]
     set input $root_net
     set previous_y $y
     foreach run $runs {
@@ -250,16 +253,23 @@ proc add_runs {clock tag names root_net x y chained} {
         } else {
             set run_x [mean [lmap point $run { lindex $point 0 }]]
             set run_y [mean [lmap point $run { lindex $point 1 }]]
+            set input $root_net
             set start [list $beside $y]
             if {($x < $crossing_west) != ($run_x < $crossing_west)} {
                 set start [list [crossing_side $run_x] [crossing_mouth $y $run_y]]
+                if {![dict exists $leads $start]} {
+                    set lead ${clock}_lead_$tag[dict size $leads]
+                    dict set leads $start [add_trunk $lead $master $beside $y $root_net]
+                    lappend spines $lead
+                }
+                set input [dict get $leads $start]
             }
             if {[lindex $distances end 0] > $reach} {
-                set feed [add_trunk ${name}_feed $master {*}$start $root_net]
+                set feed [add_trunk ${name}_feed $master {*}$start $input]
                 set net [add_trunk $name $master {*}[lrange [lindex $distances 0] 1 2] $feed]
                 lappend spines ${name}_feed
             } else {
-                set net [add_trunk $name $master {*}$start $root_net]
+                set net [add_trunk $name $master {*}$start $input]
             }
         }
         foreach point $run { [[$block findInst [lindex $point 2]] findITerm A] connect $net }
@@ -544,16 +554,19 @@ lassign [report_windows axi_clk [dict get $port_branches axi_clk]] axi_earliest 
 # axi_clk root delay
 # The AXI tree is much shorter than the core tree. Delay cells go between the axi_aclk port and the
 # root of its tree until the mean arrival at its registers is within half a cell of core_clk's, so
-# that the crossings time as ordinary one-cycle paths.
+# that the crossings time as ordinary one-cycle paths. Each cell is legalized before the arrival is
+# measured again. Beside the crowded AXI pins the legalizer had spread the chain over hops of about
+# 100 um, and the routed axi_clk then arrived 0.88 ns after core_clk (run 62).
 set core_mean [mean_clock_arrival core_clk ss]
 set gap [expr {$core_mean - [mean_clock_arrival axi_clk ss]}]
-lassign [lmap value [port_point axi_aclk] { ord::dbu_to_microns $value }] x y
+lassign [lmap value [centre [$block findInst axi_clk_root]] { ord::dbu_to_microns $value }] x y
 set axi_cells 0
 set step 0
 while {$gap > 0 && $gap > $step / 2} {
-    insert_buffer -net axi_aclk -buffer_cell [lindex $clock_delay_cells end-1] -location [list $x [expr {$y + 6}]] \
+    insert_buffer -net axi_aclk -buffer_cell [lindex $clock_delay_cells end-1] -location [list $x $y] \
         -buffer_name axi_clk_delay -net_name axi_clk_delay_net
     incr axi_cells
+    detailed_placement -max_displacement $legalize_displacement
     estimate_parasitics -placement
     set next [expr {$core_mean - [mean_clock_arrival axi_clk ss]}]
     set step [expr {$gap - $next}]
