@@ -210,8 +210,11 @@ proc crossing_side {x} {
 # driver stands next to the root, so that the root drives only these and each run carries its own
 # long wire. A run that reaches further than spine_reach gets a relay at its head nearest to the
 # root, or its far end is too slow an edge. The runs that start at the mouth of a crossing share a
-# lead driver beside the root, one for each mouth. The root alone drove 21 drivers and about 0.8 pF
-# of wire to the mouths, with a 1.2 ns edge and 0.9 ns of delay after routing (run 62). For a root
+# lead driver beside the root and a relay at the mouth on the root's side, one pair for each mouth.
+# The root alone drove 21 drivers and about 0.8 pF of wire to the mouths, with a 1.2 ns edge and
+# 0.9 ns of delay after routing (run 62). A lead that drove straight into the crossing was routed
+# through another gap when the nearest one was full, at 2.6 times its estimated capacitance, and
+# its branch came 0.55 ns later than the tree stage had balanced it (run 64). For a root
 # at one end of a long strip, the runs are compact groups of heads, and their drivers are chained
 # down the strip below the root, so that no net spans the whole strip.
 proc add_runs {clock tag names root_net x y chained} {
@@ -256,13 +259,15 @@ proc add_runs {clock tag names root_net x y chained} {
             set input $root_net
             set start [list $beside $y]
             if {($x < $crossing_west) != ($run_x < $crossing_west)} {
-                set start [list [crossing_side $run_x] [crossing_mouth $y $run_y]]
-                if {![dict exists $leads $start]} {
+                set mouth [crossing_mouth $y $run_y]
+                set start [list [crossing_side $run_x] $mouth]
+                if {![dict exists $leads $mouth]} {
                     set lead ${clock}_lead_$tag[dict size $leads]
-                    dict set leads $start [add_trunk $lead $master $beside $y $root_net]
-                    lappend spines $lead
+                    set lead_net [add_trunk $lead $master $beside $y $root_net]
+                    dict set leads $mouth [add_trunk ${lead}_relay $master [crossing_side $x] $mouth $lead_net]
+                    lappend spines $lead ${lead}_relay
                 }
-                set input [dict get $leads $start]
+                set input [dict get $leads $mouth]
             }
             if {[lindex $distances end 0] > $reach} {
                 set feed [add_trunk ${name}_feed $master {*}$start $input]
