@@ -80,17 +80,20 @@ if {[overflow_markers $congestion_report] == 0} {
 
 # Antennas
 # The margin covers wires that the detailed router makes longer than their guides. On a route that
-# still overflows the repair is left out. It can run there with -allow_congestion (run record 21),
-# but its diodes crowd the fullest spots: on run 61's tree, repaired to the rule's own ratio, 626 of
-# its 2,562 diodes stood in strip B's south end, and the detailed route had 5,298 markers after
-# iteration 4, against 2,309 on the same tree without them (run 62).
+# still overflows, the repair inserts jumpers only, which add no cells. Its diodes crowded the
+# fullest spots there: on run 61's tree, repaired to the rule's own ratio, 626 of its 2,562 diodes
+# stood in strip B's south end, and the detailed route had 5,298 markers after iteration 4, against
+# 2,309 on the same tree without them (run 62). The ECO places diodes on the detailed route's wires.
+check_antennas -report_file $out/reports/6_antenna_before.rpt
+set antennas_before [ant::antenna_violation_count]
 if {[overflow_markers $congestion_report] == 0} {
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 } else {
-    puts "groute: antenna repair left out on an overflowing route"
+    repair_antennas $diode_cell -jumper_only -allow_congestion -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 }
 check_placement
 check_antennas -report_file $out/reports/6_antenna.rpt
+puts "groute: $antennas_before antenna violations before repair, [ant::antenna_violation_count] after"
 
 # Reports
 estimate_parasitics -global_routing
@@ -100,7 +103,8 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $out/reports/6_groute_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/6_groute_electrical.rpt
 report_design_area
-write_stage_report $out/reports/6_groute.rpt [list "overflow_markers [overflow_markers $congestion_report]"]
+write_stage_report $out/reports/6_groute.rpt [list "overflow_markers [overflow_markers $congestion_report]" \
+    "antenna_violations_before_repair $antennas_before" "antenna_violations [ant::antenna_violation_count]"]
 
 global_connect
 
