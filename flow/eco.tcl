@@ -78,8 +78,16 @@ foreach inst [$block getInsts] {
 }
 pad_cells 1
 detailed_placement -max_displacement $legalize_displacement
-pad_cells 0
 foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Antenna diodes
+# The check runs on the detailed route's own wires, so that diodes go only to the gates that break
+# the rule. On a detailed route the repair holds every other cell in place while it legalizes its
+# diodes. Diodes placed from the overflowing global route instead crowded strip B's south end
+# (runs 60 and 61). The nets with new diodes are routed again below, so the margin covers a new route.
+set eco_antenna_margin 10
+repair_antennas $diode_cell -diode_only -iterations 1 -ratio_margin $eco_antenna_margin
+pad_cells 0
 
 set edited [edited_cells $block $cells]
 set restored [restore_spacers $block $removed_spacers $edited]
@@ -129,8 +137,11 @@ dict for {name state} $final_cells {
     }
 }
 set removed [llength [lmap name [dict keys $start_cells] { expr {[dict exists $final_cells $name] ? [continue] : $name} }]]
+set diodes [llength [dict keys [dict filter $final_cells script {name state} {
+    expr {![dict exists $start_cells $name] && [lindex $state 0] eq $diode_cell}
+}]]]
 set channel [open $out/reports/7_eco_edit.rpt w]
 puts $channel "eco_skipped 0\ndrc_markers $start_markers\nantenna_violations [llength $start_antennas]"
-puts $channel "repaired_violations $repaired\ncells_added $added\ncells_resized $resized\ncells_removed $removed"
+puts $channel "repaired_violations $repaired\ncells_added $added\ncells_resized $resized\ncells_removed $removed\ndiodes_added $diodes"
 close $channel
 write_db $out/7_eco_edit.odb

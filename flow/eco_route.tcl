@@ -66,8 +66,7 @@ for {set attempt 1} {1} {incr attempt} {
 set markers [drt::detailed_route_num_drvs]
 
 # Antennas
-# Checked, not repaired: diodes placed here would need access points from another session, and
-# another route. Global routing repairs them on a route without overflow.
+# The first session placed the diodes, so the route's own check here decides.
 set antennas [llength [antenna_nets $out/reports/7_eco_antenna.rpt]]
 
 # Filler and supplies
