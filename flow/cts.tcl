@@ -375,6 +375,39 @@ proc size_trunk {names} {
     return [dict map {name choice} $best { lindex $choice 1 }]
 }
 
+# Clock nets
+# The trunk's nets are made here, not by the tree builder, so they start as signal nets. Marked as
+# clock nets, they get the clock layers' wire RC in the estimates and the clock layers in routing.
+# As signal nets they were estimated on met2 and met3, and a delay cell behind a long spine net
+# read 0.27 ns later than on the route, so that its branch stayed early (run 66: skew 0.673 ns).
+proc mark_clock_nets {} {
+    global block clock_gate_cell
+    set pending [lmap port {clk axi_aclk rd_clk} { [$block findBTerm $port] getNet }]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        $net setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set cell [sta::find_liberty_cell $master]
+            if {$master eq $clock_gate_cell && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    return [dict size $seen]
+}
+
+puts "cts: [mark_clock_nets] clock nets before sizing"
 set_propagated_clock [all_clocks]
 set twins [lsearch -all -inline [concat $core_branches {*}[dict values $port_branches]] *_gates_*]
 set sizes [dict merge [size_trunk [concat $core_spines $port_spines $twins]] [size_trunk {core_clk_root rd_clk_root axi_clk_root}]]
@@ -580,6 +613,7 @@ while {$gap > 0 && $gap > $step / 2} {
 }
 puts [format "cts: %d delay cells at the axi_clk root, mean arrival %.3f ns against core_clk %.3f ns at ss" \
     $axi_cells [mean_clock_arrival axi_clk ss] $core_mean]
+puts "cts: [mark_clock_nets] clock nets after the tree"
 
 # Port budgets on the built tree
 # The SDC is read again now that the tree exists, so that each port delay is referred to a register
