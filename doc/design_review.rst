@@ -287,20 +287,28 @@ CL-7   hold at the readout's clock-gate enables        serious   rd_clk tree fro
                                                                  that drive them                                    run 28: hold passes, port skew 0.227 ns
 CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers by run with relays, taps by sink     tree stage on run 25's
        block against 3.5 ns                                      count taken out after the tree, gates on twins     placement: 2.563 ns, skew
-                                                                 without a tree, sizes by query                     0.344 ns; run 28: 2.810 ns;
-                                                                                                                    run 46 on the near-clean route:
-                                                                                                                    3.512 ns, skew 0.500 ns; run
-                                                                                                                    52: 3.533 ns, 0.546 ns; run
-                                                                                                                    56: 3.438 ns, 0.522 ns, met;
+                                                                 without a tree, sizes by query; the runs at each   0.344 ns; run 28: 2.810 ns;
+                                                                 crossing's mouth behind a lead beside the root     run 46 on the near-clean route:
+                                                                 and a relay at the mouth, so that the root drives  3.512 ns, skew 0.500 ns; run
+                                                                 no long wire; every trunk net a clock net, so      52: 3.533 ns, 0.546 ns; run
+                                                                 that the estimates use the clock layers' RC        56: 3.438 ns, 0.522 ns, met;
                                                                                                                     run 62 on the new layer C:
-                                                                                                                    3.605 ns, 0.501 ns, open
+                                                                                                                    3.605 ns, 0.501 ns; run 66
+                                                                                                                    (relays): 3.024 ns, 0.673 ns;
+                                                                                                                    run 67 (clock nets): 3.018 ns,
+                                                                                                                    0.577 ns, met (run record 22)
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate
-CL-10  strip B's south end at 87% of its row area      serious   antenna repair left out again on the               runs 60 to 62 (run record
-       at global routing (run 56: 68.8%) after the               overflowing route, so that end holds 77.5%. The    21): 5,298 router markers
-       slew margin, the higher layer C and 626                   repair's nets from column R's south crossing       after iteration 4 with the
-       antenna diodes; its detailed route does not               into channel 1's unit are to be buffered at the    diodes, 2,309 without them
-       converge                                                  crossing's strip B end                             (run 56: 1,573); run 62: 7
-                                                                                                                    markers after iteration 12
+CL-10  strip B's south end at 87% of its row area      serious   on the overflowing route the global route stage    runs 60 to 62 (run record
+       at global routing (run 56: 68.8%) after the               inserts antenna jumpers only, so that end holds    21): 5,298 router markers
+       slew margin, the higher layer C and 626                   77.5%; the ECO places diodes on the detailed       after iteration 4 with the
+       antenna diodes; its detailed route does not               route's own wires. The repair's nets from column   diodes, 2,309 without them
+       converge                                                  R's south crossing into channel 1's unit are to    (run 56: 1,573); run 62: 7
+                                                                 be buffered at the crossing's strip B end          markers after iteration 12;
+                                                                                                                    runs 64 to 67 (run record
+                                                                                                                    22): 570 to 584 antenna nets
+                                                                                                                    with jumpers; the ECO's route
+                                                                                                                    with 1,952 diodes did not
+                                                                                                                    converge, open
 =====  ==============================================  ========  =================================================  ===============================

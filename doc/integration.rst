@@ -24,8 +24,8 @@ report for a figure, the page says that it is not measured.
 No route is clean. Run 33's detailed route stopped after two iterations
 with 35,566 markers, run 52's after twelve with 276, nearly all of them at
 the pin stubs of the rotated macros, run 56's after twelve with 33 in three
-small spots of the logic, and run 62's after twelve with 7, so a few nets
-are detoured or shorted. Every
+small spots of the logic, run 62's after twelve with 7 and run 67's after
+twelve with 35, so a few nets are detoured or shorted. Every
 timing, slew and clock figure on this page rests on such a route. These are
 the clock insertion, skew and mean arrivals, the port, reset and shift
 slacks, and the timing and slew rows under Open items. The outline, the pins
@@ -130,18 +130,18 @@ core's full height, VGND from y 40.56 to 2,342.16 um and VPWR from y 43.28 to
 The specification allows a static IR drop of 3% per rail. In a hierarchy that
 limit is shared between the levels, since the drop in the chip's grid up to
 the block's straps and the drop in the block from the straps to its cells come
-out of the same 3%. In run 62's sign-off the block's share is at most
-12.4 mV, within the 16 mV (a third of the limit) that the specification
+out of the same 3%. In run 67's sign-off the block's share is at most
+12.3 mV, within the 16 mV (a third of the limit) that the specification
 (section Power) keeps for the block.
 
 =========  =========================  ==================================  ======
 rail       limit                      measured                            run
 =========  =========================  ==================================  ======
-VGND       3%                         0.534% (9.62 mV)                    62
-VPWR       3%                         0.687% (12.4 mV)                    62
+VGND       3%                         0.510% (9.17 mV)                    67
+VPWR       3%                         0.686% (12.3 mV)                    67
 =========  =========================  ==================================  ======
 
-In run 62 both worst points lie at x 1,358 to 1,359 um between the north-east
+In run 67 both worst points lie at x 1,358 to 1,359 um between the north-east
 flat macro (``u_bank3_peak``) and the core's north edge, at y 2,265.76 um for
 VGND and 2,268.48 um for VPWR. The analysis is static and takes each met5 strap as
 an ideal supply over its whole length, so the drop along the straps from the
@@ -167,12 +167,13 @@ core_clk has one tree from the ``clk`` pin, at mid-height on the west edge, to
 every core register, clock gate and the eight macros' ``clk0`` pins. Each
 ``clk0`` pin has a separate driver, and delay cells in front of the early
 branches line up the latest arrivals of all branches, the macros included. The
-axi_clk tree is much shorter and is delayed at its root (two delay cells in
-run 33) until its mean arrival matches core_clk's, so the paths between the
-two time as ordinary one-cycle paths. After routing, axi_clk's mean arrival at
-its port registers was 0.23 ns earlier than core_clk's at ss in run 56, and
-0.88 ns later in run 62 (0.20 ns later at its own tree stage), which has not
-been looked into yet. The SDC times core_clk and
+axi_clk tree is much shorter and is delayed at its root (three delay cells in
+run 67) until its mean arrival matches core_clk's, so the paths between the
+two time as ordinary one-cycle paths. The cells are legalized as they go in,
+because the legalizer had spread them along the crowded AXI pins, and the
+routed axi_clk came 0.88 ns after core_clk in run 62. In run 67 it comes
+0.58 ns after core_clk at ss, against 0.14 ns at its own tree stage, which
+has not been looked into yet. The SDC times core_clk and
 axi_clk with no offset between their pins. Any skew between ``clk`` and
 ``axi_aclk`` at the chip level therefore comes straight off the setup and hold
 slack of those paths. No allowance for it is given, and the slack of these
@@ -185,40 +186,39 @@ SDC's derates, from the pin to every register and macro clock pin:
 =============================================  ======  ===========================  ======
 figure                                         target  measured                     run
 =============================================  ======  ===========================  ======
-core_clk insertion, latest sink                3.5 ns  3.605 ns (missed)            62
-core_clk earliest sink                                 3.104 ns                     62
-core_clk skew, 5,623 registers and 8 macros    0.6 ns  0.501 ns                     62
-core_clk clock gates (not judged)                      2.760 to 3.135 ns            62
-core_clk insertion without derates                     3.433 ns                     62
+core_clk insertion, latest sink                3.5 ns  3.018 ns                     67
+core_clk earliest sink                                 2.442 ns                     67
+core_clk skew, 5,623 registers and 8 macros    0.6 ns  0.577 ns                     67
+core_clk clock gates (not judged)                      2.043 to 2.587 ns            67
+core_clk insertion without derates                     2.874 ns                     67
 =============================================  ======  ===========================  ======
 
-The skew meets its target, and the clock slew at tt (143.2 ps at worst)
-meets the sign-off's 150 ps limit. The insertion misses the 3.5 ns cap by
-0.105 ns, where run 56's tree met it with 3.438 ns. The port budgets are not counted from the pins but from
-the mean arrival of each clock at the block's registers, which the sign-off
-reports as follows:
+Both meet their targets, and the clock slew at tt (145.6 ps at worst) meets
+the sign-off's 150 ps limit. The port budgets are not counted from the pins
+but from the mean arrival of each clock at the block's registers, which the
+sign-off reports as follows:
 
 =========  ========  ========  ========  ==============  =======================  ======
 clock      ss        tt        ff        port registers  port skew at ss          run
 =========  ========  ========  ========  ==============  =======================  ======
-core_clk   3.206 ns  1.753 ns  1.134 ns  378             0.227 ns (at most 0.5)   62
-axi_clk    4.082 ns  2.146 ns  1.377 ns  83              0.114 ns (at most 0.75)  62
-rd_clk     4.671 ns  2.580 ns  1.694 ns  83              0.330 ns (at most 0.6)   62
+core_clk   2.604 ns  1.447 ns  0.954 ns  378             0.189 ns (at most 0.5)   67
+axi_clk    3.181 ns  1.685 ns  1.083 ns  83              0.102 ns (at most 0.75)  67
+rd_clk     4.606 ns  2.534 ns  1.658 ns  83              0.287 ns (at most 0.6)   67
 =========  ========  ========  ========  ==============  =======================  ======
 
 A neighbour that exchanges data with the block is balanced to these figures.
 Its registers must see the clock edge when the block's registers see it, and
 the chip's tree must therefore reach the neighbour's clock pins later than the
 block's clock pin, by the block's mean arrival. For example, the deserializer
-that drives the sample bus is clocked 3.21 ns (ss, run 62) after the edge at
+that drives the sample bus is clocked 2.60 ns (ss, run 67) after the edge at
 ``clk``, and then has the whole 5.0 ns of the sample bus's input budget for its
 clock-to-output delay and the wire. The memory controller and any other unit on
 a block port balances the same way to the clock of its port, core_clk for the
 trigger outputs, axi_clk for the AXI port and rd_clk for the readout port. A
 neighbour clocked earlier loses the difference from its budget.
 
-In run 62 the port registers of each clock lie within the sign-off's limits
-at every corner, rd_clk's with the least room (0.330 ns against 0.6 ns at
+In run 67 the port registers of each clock lie within the sign-off's limits
+at every corner, rd_clk's with the least room (0.287 ns against 0.6 ns at
 ss).
 
 In scan shift the tester drives all three clock pins at 25 MHz. core_clk and
@@ -364,33 +364,28 @@ So the IR drop figures above, and the paths that start or end at a macro pin
 Open items
 ----------
 
-With the open list brought to run 62's figures, the sign-off of its database
-is open rather than failed (see the README). Run 62 was signed off on its
+With the open list brought to run 67's figures, the sign-off of its database
+is open rather than failed (see the README). Run 67 was signed off on its
 detailed route without the ECO. The routing, antenna, DRC and LVS checks are
 open on the route's few markers and its antennas, the slack and electrical
 checks are open on timing measured before any repair on the extracted wires,
-and the goals check is open on the die area. Two of the project's own checks
-fail on run 62. The core_clk insertion is 3.605 ns against the 3.5 ns cap
-(run 56: 3.438 ns), which bears on the balance with the deserializer and the
-memory controller, and the stage margins check fails on endpoints that lost
-more slack after placement and clock tree synthesis than their margins allow.
-The items that bear on integration are these.
+and the goals check is open on the die area. Of the project's own checks,
+the stage margins check fails on endpoints that lost more slack after
+placement and clock tree synthesis than their margins allow. The items that
+bear on integration are these.
 
 ========================  =========================================================  ======
 figure                    value                                                      run
 ========================  =========================================================  ======
-core_clk insertion        3.605 ns at ss with the SDC's derates (3.433 ns without),  62
-                          skew 0.501 ns, against 3.5 and 0.6 ns
-setup                     -0.083 ns at ss inside the block, 1 of 13,268 endpoints,   62
-                          in channel 1's window part
-hold                      -0.002 ns at ff, 1 endpoint, from ``smp_data[38]`` into    62
-                          channel 0's history
-slew and capacitance      352 pins over 0.75 ns at ss (up to 2.26 ns), 51 at tt and  62
-                          5 at ff, and 2 capacitance misses at ss
-route                     global-route overflow of 285 after repair, 7               62
-                          detailed-route markers and 2 shorts in LVS
-DRC and antenna           2 DRC markers, 699 nets over an antenna rule               62
-die area                  3,556,356 um2 against the goal of 3,192,024 um2            62
+setup                     +0.070 ns at ss, met                                       67
+hold                      -0.020 ns at tt and -0.017 ns at ff, 1 endpoint, from      67
+                          ``scan_in[17]`` into ``u_bank1_sample``'s read register
+slew and capacitance      349 pins over 0.75 ns at ss (up to 2.98 ns), 46 at tt and  67
+                          17 at ff, and 3 capacitance misses at ss
+route                     global-route overflow of 187 after repair, 35              67
+                          detailed-route markers and 7 shorts in LVS
+DRC and antenna           4 DRC markers, 576 nets over an antenna rule               67
+die area                  3,556,356 um2 against the goal of 3,192,024 um2            67
 ========================  =========================================================  ======
 
 Output slew was last listed separately on run 52 (up to 1.60 ns at ss on 82

@@ -70,6 +70,11 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 60   antennas, 30% ratio margin  detailed route      -0.42     -8.63     -0.079  215         --      30.2%          21
 61   antennas to the ratio       detailed route      -0.49     -5.99     +0.044  215         --      30.2%          21
 62   run 61's tree, no diodes    sign-off, no ECO    -0.08     -0.08     -0.002  215         2       30.2%          21
+63   ECO on run 62's route       ECO route, stopped  -0.08     -0.08     +0.013  215         --      30.2%          22
+64   lead drivers, jumpers       detailed route      -0.47     -8.93     -0.112  159         --      30.2%          22
+65   relays at the mouths        global route        -0.49     -8.86     +0.039  202         --      30.2%          22
+66   relays, ECO diodes          sign-off, no ECO    -0.001    -0.001    +0.022  202         7       30.2%          22
+67   trunk nets as clock nets    sign-off, no ECO    +0.070    0.000     -0.020  154         4       30.2%          22
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -154,3 +159,14 @@ Run 62 routes run 61's tree with the antenna repair left out, from a copy of
 the global route stage; its detailed route ended its twelve iterations with 7
 markers, and ``make final views`` and the sign-off ran on that route with
 the ECO left out; figures as for run 28.
+Runs 63 to 67 are in run record 22, all on run 60's placement. Run 63 ran
+the ECO on run 62's route in a copy of its folder (8 threads), and its route
+was stopped after iteration 8 with 2,014 markers; its figures are those of
+the flow's extraction before the ECO. Run 64 is the lead drivers' tree, its
+global and detailed route (6 to 8 threads) and two tries after the route in
+the same session, both stopped; its figures are the global route's, as for
+runs 24 to 26. Run 65 is the relays' tree and its global route (4 threads).
+Run 66 is ``make signoff`` from a clean clone of commit 466f83c on 14
+threads, whose ECO route was stopped, signed off on its detailed route. Run
+67 is ``make droute`` from a clean clone of commit 8edfe71 on 8 threads and
+the sign-off of its route on 14; figures as for run 28.

@@ -10,134 +10,93 @@ AXI4-Lite. It is one flat block on sky130hd with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, built with our own Yosys and
 OpenROAD Tcl flow.
 
-![placed cell density of run 62, column R with units in its gaps, column U in pairs](runs/21_run62_placement_density.png)
+![placed cell density of run 67, column R with units in its gaps, column U in pairs](runs/22_run67_placement_density.png)
 
-**Status: not signed off.** The best block is run 62 (next section), with
-SIGNOFF OPEN on the open list. Its detailed route ends its twelve iterations
-with 7 markers, and the sign-off reads 2 DRC markers, 2 LVS shorts, setup
--0.083 ns and hold -0.002 ns on one endpoint each, 352 slew misses and 699
-antenna nets. It was signed off on its detailed route, without the ECO that
-repairs on the extracted wires, for want of time. Its core_clk insertion,
-3.605 ns with the SDC's derates, misses the 3.5 ns cap that run 56's tree
-met (3.438 ns). Three floorplans at the outline frozen at RTL freeze
-overflowed in global routing, the last of them the third floorplan of run 24
-(23,829). The outline then grew at 1.6 by the steps that the routing demand
-asks for, 11.4% more die area in all (section Outline below). On it, the end
-bands, the placement density, the crossings of column R, a free site beside
-the pin-dense cells, a synthesis without a222oi_1, a global route that holds
-back 10% of met2 and met4 and the access points moved out of the rotated
-macros took the detailed route from 35,566 markers after two iterations
-(release 1.0, run 33) to 33 after twelve (run 56). Runs 58 to 62 then added
-a per-layer wire capacitance fitted to OpenRCX, which passes the correlation
-check, a 10% slew margin and a repair after the tree, a shorter sequencer
-path and the and2_0 as a don't-use cell (runs/21_capacitance_antennas.rst).
-Antenna repair on the overflowing route was tried as well and taken out
-again, because its diodes filled strip B's south end (run 61). The open
-items and their figures are in `signoff/pending`, and run 62's recorded
-figures in `runs/signoff.csv`, which the sign-off command writes.
+**Status: not signed off.** The best block is run 67 (next section), with
+SIGNOFF OPEN on the open list. Setup is met (+0.070 ns at ss), and so are
+the core_clk insertion (3.018 ns with the SDC's derates) and skew (0.577
+ns). Its detailed route ends its twelve iterations with 35 markers, and the
+sign-off reads 4 DRC markers, 7 LVS shorts, a hold miss of 0.020 ns on one
+scan input, 349 slew misses at ss and 576 antenna nets. It was signed off on
+its detailed route without the ECO. The ECO's own detailed route routes the
+whole block again, and in runs 63 and 66 it stayed far above the route's
+markers. Three floorplans at the outline frozen at RTL freeze overflowed in
+global routing, the last of them the third floorplan of run 24 (23,829). The
+outline then grew at 1.6 by the steps that the routing demand asks for,
+11.4% more die area in all (section Outline below). On it the detailed
+route came down from 35,566 markers after two iterations (release 1.0, run
+33) to 33 after twelve (run 56). Runs 58 to 62 added a per-layer wire
+capacitance fitted to OpenRCX, a slew margin, a shorter sequencer path and
+the and2_0 as a don't-use cell (runs/21_capacitance_antennas.rst). Runs 63
+to 67 rebuilt the core_clk root with lead drivers and relays at column R's
+crossings, made the trunk's own nets clock nets, legalized the axi_clk delay
+cells as they go in, repaired antennas by jumpers on the overflowing global
+route and moved the diodes into the ECO (runs/22_clock_root_antennas_eco.rst).
+The open items and their figures are in `signoff/pending`, and run 67's
+recorded figures in `runs/signoff.csv`, which the sign-off command writes.
 
-What is closed on run 62: the RTL passes its testbench (the two preloaded
-runs included), coverage and mutants; port registers, core_clk skew (0.501
-ns) and clock slew at tt (143.2 ps); static IR drop is 0.69%; the
-correlation of the flow's wire R and C with OpenRCX; scan shifts through all
-18 chains of the final netlist, and the four-state reset check passes. What
-is open: routing and what depends on it (antenna, DRC, LVS, electrical),
-setup and hold on one endpoint each, the core_clk insertion, the stage
-margins and the die-area goal. The hand-off views of run 62 build and pass
-their own check at every mode and corner.
+What is closed on run 67: the RTL passes its testbench (the two preloaded
+runs included), coverage and mutants; setup; port registers, core_clk
+insertion and skew, and clock slew at tt (145.6 ps); static IR drop is
+0.69%; the correlation of the flow's wire R and C with OpenRCX; scan shifts
+through all 18 chains of the final netlist, and the four-state reset check
+passes. What is open: routing and what depends on it (antenna, DRC, LVS,
+electrical), hold on one scan input, the stage margins and the die-area
+goal. The hand-off views of run 67 build and pass their own check at every
+mode and corner.
 
-## Run 62, the best block
+## Run 67, the best block
 
-Run 62 is not a release. Its placement and tree are run 60's, `make droute`
-from a fresh clone of commit 1e6ed46 with an empty HOME on 14 threads. Its
-global and detailed route ran on 14 threads from a copy of `groute.tcl` with
-the antenna repair switched off, which is what the stage does from commit
-2e11e0e on, and `droute.tcl` as committed. Then `make final views` took that
-route as the ECO's output, with the ECO left out for want of time, and the
-sign-off ran on it at commit 5ea7578 (run record 21). With the open list
-brought to its figures the sign-off gives
+Run 67 is not a release. It is `make droute` from a fresh clone of commit
+8edfe71 with an empty HOME on 8 threads, which ran the stages from the clock
+tree on; the synthesis, floorplan and placement are run 60's, whose content
+stamps match the head's. Then `make final views` took its route as the
+ECO's output, with the ECO left out, and the sign-off ran on it on 14
+threads (run record 22). With the open list brought to its figures the
+sign-off gives
 
 ```
-SIGNOFF OPEN tae (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN tae (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
 ```
 
 The `--release` form was not run on it. Every open row of `signoff/pending`,
-with its run 62 figure:
+with its run 67 figure:
 
 | row | figure |
 |---|---|
 | `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
-| `tae:routing` | global route overflow 215 before repair, 285 after; 7 router markers after iteration 12; 3 spacing and 4 short markers at sign-off |
-| `tae:antenna` | 699 nets over the ratio, antenna repair left out on the overflowing route |
-| `tae:drc` | 2 markers, m1.2 and m3.2, at the router's markers; no npc.2 |
-| `tae:lvs` | 2 shorts at the router's markers |
-| `tae:slack` | setup -0.083 ns at ss, hold -0.002 ns at ff, one endpoint each, before any ECO |
-| `tae:electrical` | 352 slew and 2 capacitance misses at ss, before any ECO |
-| `stage_margins` | 42, 102 and 0 of the 200 worst endpoints outside the place, tree and global-route margins |
+| `tae:routing` | global route overflow 154 before repair, 187 after; 35 router markers after iteration 12, in channel 0's acquisition and peak units and beside the AXI slave's registers |
+| `tae:antenna` | 576 nets over the ratio, after jumpers on the global route; no diodes, since the ECO did not run |
+| `tae:drc` | 4 markers, all m1.2, in channel 0's peak unit |
+| `tae:lvs` | 7 shorts at the router's markers |
+| `tae:slack` | setup met; hold -0.020 ns at tt and -0.017 ns at ff on one endpoint, `scan_in[17]` into a read register of `u_bank1_sample` |
+| `tae:electrical` | 349 slew misses at ss (46 at tt, 17 at ff) and 3 capacitance misses, before any ECO |
+| `stage_margins` | 18, 46 and 0 of the 200 worst endpoints outside the place, tree and global-route margins (23 more not in the placement database) |
 | `backend_cases` | 13 of 14 bad inputs caught, the stage-margin case cannot be told apart while the plain block fails |
-| `clock_tree` | core_clk insertion 3.605 ns with derates against 3.5 ns (run 56: 3.438 ns) |
 
-## Run 56
+## Runs 58 to 67
 
-Run 56 is not a release, and was the best block before run 62. Its recorded sign-off ran on commit 2793ecf, and
-the block was built as follows. Run 55 was
-`make droute` from a fresh clone of commit a4e9256 with an empty HOME on 14
-threads, and it was stopped in the last iteration of its detailed route.
-Run 56 took its build folder up to the clock tree and ran `make signoff` on
-14 threads at commit ad710f0, after the flow's global and detailed route and
-its ECO had changed (commits 885fcad and ad710f0), so only the stages from
-global routing on ran again;
-the earlier stages' inputs are the same, as their content stamps show.
-Commit 6684c5e then changed the decision's text so that Icarus reads it,
-and synthesis of it gives run 56's netlist byte for byte. The ECO of run 57
-was refused, so the final block is run 56's route. The record is
-runs/20_sequencer_timing.rst. With the open list brought to its figures, the
-sign-off of its database gave
+Runs 58 to 62 tested the capacitance, slew margin and antenna changes on
+clean clones (run record 21). The antenna repair on the overflowing route
+filled strip B's south end with diodes (runs 60 and 61), and run 62 routed
+the same tree without them and was signed off on its route. Runs 63 to 67
+worked on run 60's placement (run record 22). Run 63 ran the ECO on run 62's
+route. Run 64 built the tree with lead drivers beside the root, inserted
+antenna jumpers and routed; the insertion was met, but two leads were routed
+through the wrong gap of column R and the skew was 0.953 ns. Run 65 added
+the relays at the mouths, run 66 signed off that tree and tried the ECO with
+diodes, and run 67 marked the trunk's nets as clock nets.
 
-```
-SIGNOFF OPEN tae (not signed off): 21 passed; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
-```
-
-The `--release` form was not run on it. Its open rows, with their run 56
-figures:
-
-| row | figure |
-|---|---|
-| `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
-| `tae:routing` | global route overflow 118 before repair, 188 after; 33 router markers after iteration 12, in the sequencer's decision logic (25), channel 2's qualifier (4) and channel 0's peak unit (4) |
-| `tae:antenna` | 701 nets over the ratio, antenna repair left out on the overflowing route |
-| `tae:drc` | 11 markers, 5 of them spacing at the router's markers and 6 npc.2 |
-| `tae:lvs` | 6 shorts at the router's markers |
-| `tae:slack` | setup -0.513 ns at ss (15 endpoints, the sequencer's event total into `remaining`, and `fill_count`); hold met |
-| `tae:electrical` | 2,259 slew and 1 capacitance misses at ss |
-| `correlation` | met4 C -12.2% against 10% |
-| `stage_margins` | 122, 125 and 1 of the 200 worst endpoints outside the place, tree and global-route margins |
-| `backend_cases` | 12 of 14 bad inputs caught, two cannot be told apart while the plain block fails |
-
-## Runs 58 to 62
-
-These runs test the flow changes listed in the status above, from clean
-clones on 8 to 14 threads (run record 21). Runs 58 and 59 stopped in global
-routing, when the antenna repair's legalizer found no place for two cells in
-strip B's south end (run 58) and for one repair buffer (run 59). Run 60
-repaired antennas with the 30% ratio margin and put 5,647 diodes into the
-strips, and its detailed route was stopped after iteration 6 with 3,519
-markers, 2,700 of them in strip B's south end. Run 61 repaired to the rule's
-own ratio (2,562 diodes, 19 violations left in the estimate) on run 60's
-tree, and its detailed route was stopped after iteration 4 with 5,298
-markers, with the same hot spot in its congestion map
-(runs/21_route_congestion.png). Run 62 routed the same tree with no antenna
-repair, as the head's flow now does on an overflowing route, and was signed
-off on its route without the ECO (section Run 62 above).
-
-| figure | run 56 | run 61 | run 62 |
-|---|---|---|---|
-| setup WNS at ss, placed / after the tree / global route (ns) | +0.19 / -0.15 / -0.84 | +0.51 / +0.39 / -0.49 | +0.51 / +0.39 / -0.47 |
-| slew misses at ss, after the tree / global route | 1,307 / 2,559 | 226 / 795 | 226 / 638 |
-| global route overflow before / after repair | 118 / 188 | 215 / 285 | 215 / 285 |
-| antenna violations of the estimate | 701 nets at sign-off | 19 | 704 |
-| strip B's south end, cells over row area at global route | 68.8% | 87.1% | 77.5% |
-| router markers after iteration 4 / 7 / 12 | 1,573 / 385 / 33 | 5,298 / -- / -- | 2,309 / 418 / 7 |
+| figure | run 56 | run 62 | run 66 | run 67 |
+|---|---|---|---|---|
+| setup WNS at ss, final (ns) | -0.513 | -0.083 | -0.001 | +0.070 |
+| hold WNS, worst corner (ns) | +0.040 | -0.002 | +0.022 | -0.020 |
+| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.024 / 0.673 | 3.018 / 0.577 |
+| clock slew at tt (ps) | 146.9 | 143.2 | 156.5 | 145.6 |
+| global route overflow before / after repair | 118 / 188 | 215 / 285 | 202 / 190 | 154 / 187 |
+| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 19 / 7 / 4 | 35 / 4 / 7 |
+| slew misses at ss | 2,259 | 352 | 333 | 349 |
+| antenna nets | 701 | 699 | 570 | 576 |
 
 ## Release 1.2
 
@@ -186,34 +145,34 @@ at ss. Its figures stay in run record 16 and in the run table.
 
 ## Targets and results
 
-Run 62 is the best block above. Figures are the sign-off's on the extracted
+Run 67 is the best block above. Figures are the sign-off's on the extracted
 final block unless noted. It was signed off on its detailed route without
-the ECO, which ends with 7 markers, so slack and electrical figures are those
+the ECO, which ends with 35 markers, so slack and electrical figures are those
 before any repair on the extracted wires.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample rate per channel | 640 MS/s, every cycle | 640 | run 62, bench `test=workload` |
-| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 62, bench `test=workload` |
-| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 62, bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.51 ns, after the tree +0.39 ns, after global routing -0.47 ns; final -0.083 ns (1 endpoint, channel 1's window) | runs 60 and 62 |
-| hold | 0.05 ns uncertainty, every corner | final -0.002 ns at ff (1 endpoint, a sample input into channel 0's history) | run 62 |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.605 ns (missed; run 56: 3.438 ns), 0.501 ns over 5,631 registers and macros | run 62, `scripts/clock_tree.tcl` |
-| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.330 ns at worst over the three clocks | run 62, sign-off |
-| clock slew | 150 ps at tt | 143.2 ps | run 62, sign-off |
-| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 62 |
-| starting utilization | 46% at RTL freeze | 30.2% of 314,708 um2 on the grown outline | run 62 |
-| placed cells | about 38,000 | 34,217 with taps (16 lanes) | run 62, sign-off |
-| global route overflow | none | 215 before repair, 285 after | run 62 |
-| detailed route | no violations | 7 router markers, 2 DRC markers, 2 shorts, 699 antenna nets | run 62, sign-off |
-| static IR drop | 3% per rail | 0.69% (12.4 mV) | run 62, sign-off |
-| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.1% | run 62, `scripts/correlation.tcl` |
-| stage margins, 200 worst endpoints | within each stage's margin | 42, 102 and 0 outside (place, tree, global route) | run 62, `scripts/stage_margins.tcl` |
-| coverage, lines and branches | 90% | 99.8%, 98.8% | run 62, sign-off `coverage` |
-| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 62, sign-off `mutants` |
-| no control output unknown after each reset | all | 64 of 64 checks | run 62, `scripts/four_state.sh` |
-| scan shift through every chain | 18 chains | 18 of 18 on run 62's final netlist | run 62, `scripts/scan_shift.sh` |
-| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 62, `scripts/check_views.tcl` |
+| sample rate per channel | 640 MS/s, every cycle | 640 | run 67, bench `test=workload` |
+| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 67, bench `test=workload` |
+| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 67, bench `test=workload` |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.51 ns, after the tree +0.26 ns, after global routing -0.32 ns; final +0.070 ns | runs 60 and 67 |
+| hold | 0.05 ns uncertainty, every corner | final -0.020 ns at tt and -0.017 ns at ff (1 endpoint, `scan_in[17]` into a read register of `u_bank1_sample`) | run 67 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.018 ns, 0.577 ns over 5,631 registers and macros | run 67, `scripts/clock_tree.tcl` |
+| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.287 ns at worst over the three clocks | run 67, sign-off |
+| clock slew | 150 ps at tt | 145.6 ps | run 67, sign-off |
+| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 67 |
+| starting utilization | 46% at RTL freeze | 30.2% of 314,708 um2 on the grown outline | run 67 |
+| placed cells | about 38,000 | 34,165 with taps (16 lanes) | run 67, sign-off |
+| global route overflow | none | 154 before repair, 187 after | run 67 |
+| detailed route | no violations | 35 router markers, 4 DRC markers, 7 shorts, 576 antenna nets | run 67, sign-off |
+| static IR drop | 3% per rail | 0.69% (12.3 mV) | run 67, sign-off |
+| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.8% | run 67, `scripts/correlation.tcl` |
+| stage margins, 200 worst endpoints | within each stage's margin | 18, 46 and 0 outside (place, tree, global route) | run 67, `scripts/stage_margins.tcl` |
+| coverage, lines and branches | 90% | 99.8%, 98.8% | run 67, sign-off `coverage` |
+| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 67, sign-off `mutants` |
+| no control output unknown after each reset | all | 64 of 64 checks | run 67, `scripts/four_state.sh` |
+| scan shift through every chain | 18 chains | 18 of 18 on run 67's final netlist | run 67, `scripts/scan_shift.sh` |
+| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 67, `scripts/check_views.tcl` |
 
 ## RTL freeze
 
@@ -327,7 +286,7 @@ worst endpoints against each stage's estimate and margin) run in
 `make signoff`, with their bad inputs in `scripts/check_backend_cases.sh`.
 The clock-tree check judges the registers' and macros' clock pins and reports
 the clock gates' CLK pins apart, since a gate is a node inside the tree. On
-run 62's final block the backend bad inputs catch 13 of 14. The stage-margin
+run 67's final block the backend bad inputs catch 13 of 14. The stage-margin
 case cannot be told apart while the plain block already fails that check,
 and the met4 correlation case, missed in the same way up to run 56, is caught
 now that the block passes correlation.
