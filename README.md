@@ -50,10 +50,10 @@ mode and corner.
 Run 67 is not a release. It is `make droute` from a fresh clone of commit
 8edfe71 with an empty HOME on 8 threads, which ran the stages from the clock
 tree on; the synthesis, floorplan and placement are run 60's, whose content
-stamps match the head's. Then `make final views` took its route as the
-ECO's output, with the ECO left out, and the sign-off ran on it on 14
-threads (run record 22). With the open list brought to its figures the
-sign-off gives
+stamps match the head's. Then `make -o build/flow/7_eco.odb signoff` on 14
+threads took its route as the ECO's output, with the ECO left out, and run
+record 22 says how its own checks were run. With the open list brought to
+its figures the sign-off gives
 
 ```
 SIGNOFF OPEN tae (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
@@ -266,7 +266,7 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit 03357c4 with an empty HOME, `.ci/run` passed in 276 s.
+fresh clone of commit c35e685 with an empty HOME, `.ci/run` passed in 292 s.
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
