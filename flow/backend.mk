@@ -12,17 +12,20 @@ groute: $(BUILD)/6_groute.odb
 $(BUILD)/6_groute.odb: $(call stamp,$(FLOW_DIR)/groute.tcl $(BUILD)/5_cts.odb) $(COMMON)
 	$(call run_openroad,6_groute,groute)
 
-droute: $(BUILD)/7_droute.odb
+droute: $(BUILD)/7_droute_polish.odb
 
 $(BUILD)/7_droute.odb: $(call stamp,$(FLOW_DIR)/droute.tcl $(BUILD)/6_groute.odb) $(COMMON)
 	$(call run_openroad,7_droute,droute)
+
+$(BUILD)/7_droute_polish.odb: $(call stamp,$(FLOW_DIR)/droute_polish.tcl $(BUILD)/7_droute.odb) $(COMMON)
+	$(call run_openroad,7_droute_polish,droute_polish)
 
 # ECO on the extracted route
 # The repair and the access points come in one session and the route in a second, because the router
 # keeps the access points that it has read.
 eco: $(BUILD)/7_eco.odb
 
-$(BUILD)/7_eco_edit.odb: $(call stamp,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/access_points.tcl $(BUILD)/7_droute.odb) $(COMMON)
+$(BUILD)/7_eco_edit.odb: $(call stamp,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/access_points.tcl $(BUILD)/7_droute_polish.odb) $(COMMON)
 	$(call run_openroad,7_eco,eco)
 
 $(BUILD)/7_eco.odb: $(call stamp,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_common.tcl $(BUILD)/7_eco_edit.odb) $(COMMON)

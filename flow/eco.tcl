@@ -6,13 +6,13 @@ set ::clock_tree_built 1
 
 # Inputs
 # The route's own marker count is the bar for the ECO's route, so the stage does not start without it.
-foreach path [list $out/7_droute.odb $out/reports/7_droute.rpt] {
+foreach path [list $out/7_droute_polish.odb $out/reports/7_droute_polish.rpt] {
     if {![file exists $path]} { error "eco: $path is missing" }
 }
-set channel [open $out/reports/7_droute.rpt]
+set channel [open $out/reports/7_droute_polish.rpt]
 set text [read $channel]
 close $channel
-if {![regexp -line {^drc_markers (\d+)$} $text -> start_markers]} { error "eco: no drc_markers line in reports/7_droute.rpt" }
+if {![regexp -line {^drc_markers (\d+)$} $text -> start_markers]} { error "eco: no drc_markers line in reports/7_droute_polish.rpt" }
 
 # Unfinished route
 # On a route with many markers, the ECO re-routes the repaired nets through the same overflow and
@@ -27,14 +27,14 @@ if {$start_markers > $eco_marker_limit} {
     set channel [open $out/reports/7_eco_edit.rpt w]
     puts $channel "eco_skipped 1\ndrc_markers $start_markers"
     close $channel
-    file copy -force $out/7_droute.odb $out/7_eco_edit.odb
+    file copy -force $out/7_droute_polish.odb $out/7_eco_edit.odb
     # The copy keeps the route's date, which make would take for a stale stage.
     file mtime $out/7_eco_edit.odb [clock seconds]
     puts "eco: skipped, the detailed route has $start_markers markers, more than $eco_marker_limit"
     exit
 }
 
-read_corners $out/7_droute.odb
+read_corners $out/7_droute_polish.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -46,7 +46,7 @@ set_dont_use [concat $dont_use_cells $clock_buffer_cells $clock_inverter_cells]
 
 # Figures before
 set spacers [concat $decap_cells $fill_cells]
-extract_corners $out/7_droute.odb $out/7_droute
+extract_corners $out/7_droute_polish.odb $out/7_droute_polish
 set start_electrical [electrical_violations $out/reports/7_eco_electrical_before.rpt]
 write_stage_report $out/reports/7_eco_before.rpt [lmap {check count} $start_electrical { format "max_%s_violations %d" $check $count }]
 set start_antennas [antenna_nets $out/reports/7_eco_antenna_before.rpt]
@@ -81,12 +81,9 @@ detailed_placement -max_displacement $legalize_displacement
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # Antenna diodes
-# The check runs on the detailed route's own wires, so that diodes go only to the gates that break
-# the rule. On a detailed route the repair holds every other cell in place while it legalizes its
-# diodes. Diodes placed from the overflowing global route instead crowded strip B's south end
-# (runs 60 and 61). The nets with new diodes are routed again below, so the margin covers a new route.
-set eco_antenna_margin 10
-repair_antennas $diode_cell -diode_only -iterations 1 -ratio_margin $eco_antenna_margin
+# None go in here. With the 1,999 diodes that this session placed on run 67's wires, the route after
+# the edit started at 43,545 markers and still had 14,451 after iteration 3 (run 70), against 28,161
+# and 5,720 on the same block without them (run 67), so the nets over the ratio stay open.
 pad_cells 0
 
 set edited [edited_cells $block $cells]

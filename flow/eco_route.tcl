@@ -16,11 +16,11 @@ foreach name {eco_skipped drc_markers} {
     dict set edit $name $value
 }
 if {[dict get $edit eco_skipped]} {
-    file copy -force $out/7_droute.odb $out/7_eco.odb
+    file copy -force $out/7_droute_polish.odb $out/7_eco.odb
     # The copy keeps the route's date, which make would take for a stale stage.
     file mtime $out/7_eco.odb [clock seconds]
     file copy -force $out/reports/7_eco_edit.rpt $out/reports/7_eco.rpt
-    puts "eco_route: the ECO was skipped; 7_droute.odb passed on unchanged"
+    puts "eco_route: the ECO was skipped; 7_droute_polish.odb passed on unchanged"
     exit
 }
 foreach name {antenna_violations repaired_violations cells_added cells_resized cells_removed} {
@@ -30,43 +30,66 @@ foreach name {antenna_violations repaired_violations cells_added cells_resized c
 set start_markers [dict get $edit drc_markers]
 set start_antennas [dict get $edit antenna_violations]
 
-read_corners $out/7_eco_edit.odb
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
 # Route
-# The access points are those of the first session. The router can stop with DRT-1231 (a pin without
-# access point) on a net that the ECO did not touch, as run 54 did after 436 s at
-# u_bank1_sample/u_macro/din0[25]. That net's wire is then destroyed and the route run again, four
-# times at most; any other error, or a fifth, fails the stage.
+# Each attempt runs in a session of its own that reads the edited database afresh, so that a route
+# that stopped leaves no router state behind. The nets that kept their wires are held through the
+# router's first three iterations, and only those of the edit are routed (run record 23). A route of
+# the whole block from its guides came down no faster (runs 70 and 71), so the wires are kept. The
+# router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not touch, as
+# run 54 did after 436 s at u_bank1_sample/u_macro/din0[25]. That net's wire is then destroyed and
+# the route started again, four times at most; any other error, or a fifth, fails the stage.
+set input $out/7_eco_edit.odb
+set output $out/7_eco_routed.odb
+file delete $output $out/7_eco_retry.odb
 for {set attempt 1} {1} {incr attempt} {
     set log $out/logs/7_eco_route_$attempt.log
-    file delete $log
-    set failed [catch {
-        tee -file $log [list detailed_route -droute_end_iter $droute_iterations -output_drc $out/reports/7_eco_drc.rpt \
-            -output_maze $out/logs/7_eco_maze.log -drc_report_iter_step 5 -verbose 1 -no_pin_access]
-    } message]
-    if {!$failed} break
+    set count $out/reports/7_eco_route_markers.txt
+    file delete $log $count
+    set script [string map [list @INPUT@ $input @OUTPUT@ $output @COUNT@ $count @ITERATIONS@ $droute_iterations \
+        @DRC@ $out/reports/7_eco_drc.rpt @MAZE@ $out/logs/7_eco_maze.log] {
+        read_db @INPUT@
+        detailed_route -droute_end_iter @ITERATIONS@ -output_drc @DRC@ -output_maze @MAZE@ -drc_report_iter_step 5 -verbose 1 -no_pin_access
+        set channel [open @COUNT@ w]
+        puts $channel "drc_markers [drt::detailed_route_num_drvs]"
+        close $channel
+        write_db @OUTPUT@
+    }]
+    set failed [catch { exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $log }]
+    if {!$failed && [file exists $output] && [file exists $count]} break
     set channel [open $log]
     set text [read $channel]
     close $channel
-    if {$message ne "DRT-1231" || $attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-        error "eco_route: detailed route stopped ($message), attempt $attempt"
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+        error "eco_route: detailed route stopped, attempt $attempt, see [file tail $log]"
     }
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} { error "eco_route: no instance for pin $pin of DRT-1231" }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: no net on pin $pin of DRT-1231" }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "eco_route: DRT-1231 at $pin, attempt $attempt; the wire of [$net getName] destroyed and the route run again"
+    set script [string map [list @INPUT@ $input @OUTPUT@ $out/7_eco_retry.odb @PIN@ $pin] {
+        read_db @INPUT@
+        set block [ord::get_db_block]
+        set split [string last / {@PIN@}]
+        set inst [$block findInst [string range {@PIN@} 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "eco_route: no instance for pin @PIN@" }
+        set iterm [$inst findITerm [string range {@PIN@} [expr {$split + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: no net on pin @PIN@" }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "eco_route: the wire of [$net getName] destroyed"
+        write_db @OUTPUT@
+    }]
+    exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $out/logs/7_eco_retry_$attempt.log
+    set input $out/7_eco_retry.odb
+    puts "eco_route: DRT-1231 at $pin, attempt $attempt; the route runs again without that net's wire"
 }
-set markers [drt::detailed_route_num_drvs]
+set channel [open $count]
+set text [read $channel]
+close $channel
+if {![regexp -line {^drc_markers (\d+)$} $text -> markers]} { error "eco_route: no marker count from the route" }
+
+read_corners $out/7_eco_routed.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # Antennas
-# The first session placed the diodes, so the route's own check here decides.
+# The route's own check on the final wires
 set antennas [llength [antenna_nets $out/reports/7_eco_antenna.rpt]]
 
 # Filler and supplies
@@ -111,12 +134,12 @@ if {$markers > $start_markers} { lappend worse "$markers DRC markers after the E
 if {$antennas > $start_antennas} { lappend worse "$antennas antenna violations after the ECO, $start_antennas before" }
 if {[llength $worse]} {
     if {$route_overflow ne "record"} { error "eco_route: [join $worse {; }]" }
-    file copy -force $out/7_droute.odb $out/7_eco.odb
+    file copy -force $out/7_droute_polish.odb $out/7_eco.odb
     file mtime $out/7_eco.odb [clock seconds]
     set channel [open $out/reports/7_eco.rpt a]
     puts $channel "eco_refused 1"
     close $channel
-    puts "eco_route: refused, [join $worse {; }]; 7_droute.odb passed on unchanged"
+    puts "eco_route: refused, [join $worse {; }]; 7_droute_polish.odb passed on unchanged"
     exit
 }
 file rename -force $out/7_eco_unchecked.odb $out/7_eco.odb
