@@ -300,15 +300,17 @@ CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers b
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate
-CL-10  strip B's south end at 87% of its row area      serious   on the overflowing route the global route stage    runs 60 to 62 (run record
-       at global routing (run 56: 68.8%) after the               inserts antenna jumpers only, so that end holds    21): 5,298 router markers
-       slew margin, the higher layer C and 626                   77.5%; the ECO places diodes on the detailed       after iteration 4 with the
-       antenna diodes; its detailed route does not               route's own wires. The repair's nets from column   diodes, 2,309 without them
-       converge                                                  R's south crossing into channel 1's unit are to    (run 56: 1,573); run 62: 7
-                                                                 be buffered at the crossing's strip B end          markers after iteration 12;
-                                                                                                                    runs 64 to 67 (run record
-                                                                                                                    22): 570 to 584 antenna nets
-                                                                                                                    with jumpers; the ECO's route
-                                                                                                                    with 1,952 diodes did not
-                                                                                                                    converge, open
+CL-10  strip B's south end at 87% of its row area at   serious   on the overflowing route the global route stage    runs 60 to 62 (run record 21):
+       global routing (run 56: 68.8%) after the slew             inserts antenna jumpers only, so that end holds    5,298 router markers after
+       margin, the higher layer C and 626 antenna                77.5%; the ECO places no diodes, because its       iteration 4 with the diodes,
+       diodes; its detailed route does not converge              route did not converge with them (run 70). The     2,309 without them (run 56:
+                                                                 repair's nets from column R's south crossing into  1,573); run 62: 7 markers after
+                                                                 channel 1's unit are to be buffered at the         iteration 12; runs 64 to 67
+                                                                 crossing's strip B end                             (run record 22): 570 to 584
+                                                                                                                    antenna nets with jumpers; runs
+                                                                                                                    68 to 71 (run record 23): the
+                                                                                                                    ECO's route did not converge
+                                                                                                                    with diodes or without them;
+                                                                                                                    run 72: route continued to no
+                                                                                                                    marker, 576 antenna nets, open
 =====  ==============================================  ========  =================================================  ===============================

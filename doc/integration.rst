@@ -8,13 +8,14 @@ edge on met2 and met3, and its supply pins are the met5 straps of its power
 grid. It runs from three clocks, core_clk at 80 MHz, axi_clk at 40 MHz and
 rd_clk at 50 MHz, and it has three active-low resets.
 
-The block is not signed off. Each figure on this page names its run. Run 62
-is the best block, a global and detailed route on run 60's clean-checkout
-placement and clock tree, signed off on its route without the ECO (see
-the README). The IR drop, the clock trees and the sign-off figures under Open
-items are its own. The outline, the pins and the supply straps are those read
-on run 46 (release 1.1), whose floorplan script runs 52, 56 and 62 run
-unchanged. The other
+The block is not signed off. Each figure on this page names its run. Run 72
+is the best block. It keeps run 60's clean-checkout placement and run 67's
+clock tree and routes, with the detailed route continued until no router
+marker was left, and it was signed off without the ECO (see the README).
+The IR drop and clock figures below are run 67's, and run 72's sign-off
+reads the same values. The outline, the pins and the supply straps are
+those read on run 46 (release 1.1), whose floorplan script the later runs
+use unchanged. The other
 figures (port slacks, reset removal, scan shift and power) are still those of
 run 33 (release 1.0, commit a86ec9e), measured on the first outline step
 (1,453.14 x 2,325.60 um) with the same interfaces, before the window registers
@@ -25,7 +26,8 @@ No route is clean. Run 33's detailed route stopped after two iterations
 with 35,566 markers, run 52's after twelve with 276, nearly all of them at
 the pin stubs of the rotated macros, run 56's after twelve with 33 in three
 small spots of the logic, run 62's after twelve with 7 and run 67's after
-twelve with 35, so a few nets are detoured or shorted. Every
+twelve with 35. Run 72 routed run 67's route on to none, and its sign-off
+finds no DRC marker and no short. Every
 timing, slew and clock figure on this page rests on such a route. These are
 the clock insertion, skew and mean arrivals, the port, reset and shift
 slacks, and the timing and slew rows under Open items. The outline, the pins
@@ -364,28 +366,29 @@ So the IR drop figures above, and the paths that start or end at a macro pin
 Open items
 ----------
 
-With the open list brought to run 67's figures, the sign-off of its database
-is open rather than failed (see the README). Run 67 was signed off on its
-detailed route without the ECO. The routing, antenna, DRC and LVS checks are
-open on the route's few markers and its antennas, the slack and electrical
-checks are open on timing measured before any repair on the extracted wires,
-and the goals check is open on the die area. Of the project's own checks,
-the stage margins check fails on endpoints that lost more slack after
-placement and clock tree synthesis than their margins allow. The items that
-bear on integration are these.
+With the open list brought to run 72's figures, the sign-off of its database
+is open rather than failed (see the README). Run 72 is run 67's detailed
+route, routed on until no router marker was left, and it was signed off
+without the ECO. Routing, DRC and LVS pass. The antenna check is open on the
+route's antennas, the slack and electrical checks are open on timing
+measured before any repair on the extracted wires, and the goals check is
+open on the die area. Of the project's own checks, the stage margins check
+fails on endpoints that lost more slack after placement and clock tree
+synthesis than their margins allow. The items that bear on integration are
+these.
 
 ========================  =========================================================  ======
 figure                    value                                                      run
 ========================  =========================================================  ======
-setup                     +0.070 ns at ss, met                                       67
-hold                      -0.020 ns at tt and -0.017 ns at ff, 1 endpoint, from      67
+setup                     +0.070 ns at ss, met                                       72
+hold                      -0.020 ns at tt and -0.017 ns at ff, 1 endpoint, from      72
                           ``scan_in[17]`` into ``u_bank1_sample``'s read register
-slew and capacitance      349 pins over 0.75 ns at ss (up to 2.98 ns), 46 at tt and  67
+slew and capacitance      352 pins over 0.75 ns at ss (up to 2.98 ns), 46 at tt and  72
                           17 at ff, and 3 capacitance misses at ss
-route                     global-route overflow of 187 after repair, 35              67
-                          detailed-route markers and 7 shorts in LVS
-DRC and antenna           4 DRC markers, 576 nets over an antenna rule               67
-die area                  3,556,356 um2 against the goal of 3,192,024 um2            67
+route                     no detailed-route markers, no DRC markers, no shorts in    72
+                          LVS; global-route overflow of 187 after repair (run 67)
+antenna                   576 nets over an antenna rule                              72
+die area                  3,556,356 um2 against the goal of 3,192,024 um2            72
 ========================  =========================================================  ======
 
 Output slew was last listed separately on run 52 (up to 1.60 ns at ss on 82

@@ -75,6 +75,11 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 65   relays at the mouths        global route        -0.49     -8.86     +0.039  202         --      30.2%          22
 66   relays, ECO diodes          sign-off, no ECO    -0.001    -0.001    +0.022  202         7       30.2%          22
 67   trunk nets as clock nets    sign-off, no ECO    +0.070    0.000     -0.020  154         4       30.2%          22
+68   ECO, wires held             ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          23
+69   ECO, repeaters and diodes   ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          23
+70   run 69's edit, from guides  ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          23
+71   ECO without diodes          ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          23
+72   run 67's route, continued   sign-off, no ECO    +0.070    0.000     -0.020  154         0       30.2%          23
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -170,3 +175,9 @@ Run 66 is ``make signoff`` from a clean clone of commit 466f83c on 14
 threads, whose ECO route was stopped, signed off on its detailed route. Run
 67 is ``make droute`` from a clean clone of commit 8edfe71 on 8 threads and
 the sign-off of its route on 14; figures as for run 28.
+Runs 68 to 72 are in run record 23, all on run 67's detailed route. Runs 68
+to 71 ran the ECO in copies of run 67's folder (7 or 14 threads) and were
+stopped in the ECO's route; their figures are those of the flow's
+extraction before the ECO, with hold at ff. Run 72 is ``make droute`` in a copy of run 67's folder on 14
+threads, which ran only the new stage that continues the detailed route,
+and the sign-off of that route with the ECO left out; figures as for run 28.

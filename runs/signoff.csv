@@ -9,12 +9,12 @@ tae,core_area_um2,3.31813e+06
 tae,die_area_um2,3.55636e+06
 tae,excepted_endpoints,108
 tae,exceptions,15
-tae,hold_slack_ns,-0.019552
+tae,hold_slack_ns,-0.019541
 tae,interp_overhead_cycles,3
 tae,max_delays_ns,12.5
 tae,period_ns,12.5
 tae,power_mw,108.816
-tae,setup_slack_ns,0.069697
+tae,setup_slack_ns,0.069772
 tae,synth_cells,27130
 tae,timed_endpoints,28139
-tae,wire_length_um,2.61835e+06
+tae,wire_length_um,2.61834e+06

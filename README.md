@@ -12,69 +12,77 @@ OpenROAD Tcl flow.
 
 ![placed cell density of run 67, column R with units in its gaps, column U in pairs](runs/22_run67_placement_density.png)
 
-**Status: not signed off.** The best block is run 67 (next section), with
-SIGNOFF OPEN on the open list. Setup is met (+0.070 ns at ss), and so are
-the core_clk insertion (3.018 ns with the SDC's derates) and skew (0.577
-ns). Its detailed route ends its twelve iterations with 35 markers, and the
-sign-off reads 4 DRC markers, 7 LVS shorts, a hold miss of 0.020 ns on one
-scan input, 349 slew misses at ss and 576 antenna nets. It was signed off on
-its detailed route without the ECO. The ECO's own detailed route routes the
-whole block again, and in runs 63 and 66 it stayed far above the route's
-markers. Three floorplans at the outline frozen at RTL freeze overflowed in
-global routing, the last of them the third floorplan of run 24 (23,829). The
+**Status: not signed off.** The best block is run 72 (next section), with
+SIGNOFF OPEN on the open list. It is run 67's detailed route, continued in a
+stage of its own until no router marker was left, and the sign-off now
+passes routing, DRC and LVS. Setup is met (+0.070 ns at ss), and so are the
+core_clk insertion (3.018 ns with the SDC's derates) and skew (0.577 ns).
+Open are 576 antenna nets, a hold miss of 0.020 ns on one scan input, 352
+slew misses and 3 capacitance misses at ss, and the die-area goal. Those are
+what the ECO would repair, but on this block the ECO's own route does not
+converge, with diodes or without them (runs 68 to 71, run record 23), so
+run 72 was signed off on its continued route without the ECO. Three
+floorplans at the outline frozen at RTL freeze overflowed in global
+routing, the last of them the third floorplan of run 24 (23,829). The
 outline then grew at 1.6 by the steps that the routing demand asks for,
 11.4% more die area in all (section Outline below). On it the detailed
 route came down from 35,566 markers after two iterations (release 1.0, run
-33) to 33 after twelve (run 56). Runs 58 to 62 added a per-layer wire
-capacitance fitted to OpenRCX, a slew margin, a shorter sequencer path and
-the and2_0 as a don't-use cell (runs/21_capacitance_antennas.rst). Runs 63
-to 67 rebuilt the core_clk root with lead drivers and relays at column R's
-crossings, made the trunk's own nets clock nets, legalized the axi_clk delay
-cells as they go in, repaired antennas by jumpers on the overflowing global
-route and moved the diodes into the ECO (runs/22_clock_root_antennas_eco.rst).
-The open items and their figures are in `signoff/pending`, and run 67's
-recorded figures in `runs/signoff.csv`, which the sign-off command writes.
+33) to 33 after twelve (run 56), and to none in run 72. Runs 58 to 62 added
+a per-layer wire capacitance fitted to OpenRCX, a slew margin, a shorter
+sequencer path and the and2_0 as a don't-use cell
+(runs/21_capacitance_antennas.rst). Runs 63 to 67 rebuilt the core_clk root
+with lead drivers and relays at column R's crossings, made the trunk's own
+nets clock nets, legalized the axi_clk delay cells as they go in, and
+repaired antennas by jumpers on the overflowing global route
+(runs/22_clock_root_antennas_eco.rst). The open items and their figures are
+in `signoff/pending`, and run 72's recorded figures in `runs/signoff.csv`,
+which the sign-off command writes.
 
-What is closed on run 67: the RTL passes its testbench (the two preloaded
-runs included), coverage and mutants; setup; port registers, core_clk
-insertion and skew, and clock slew at tt (145.6 ps); static IR drop is
-0.69%; the correlation of the flow's wire R and C with OpenRCX; scan shifts
-through all 18 chains of the final netlist, and the four-state reset check
-passes. What is open: routing and what depends on it (antenna, DRC, LVS,
-electrical), hold on one scan input, the stage margins and the die-area
-goal. The hand-off views of run 67 build and pass their own check at every
-mode and corner.
+What is closed on run 72: the RTL passes its testbench (the two preloaded
+runs included), coverage and mutants; setup; routing, DRC and LVS; port
+registers, core_clk insertion and skew, and clock slew at tt (145.6 ps);
+static IR drop is 0.69%; the correlation of the flow's wire R and C with
+OpenRCX; scan shifts through all 18 chains of the final netlist, and the
+four-state reset check passes. What is open: antennas, hold on one scan
+input, slew and capacitance, the stage margins and the die-area goal.
+The hand-off views of run 72 build and pass their own check at every mode
+and corner.
 
-## Run 67, the best block
+## Run 72, the best block
 
-Run 67 is not a release. It is `make droute` from a fresh clone of commit
-8edfe71 with an empty HOME on 8 threads, which ran the stages from the clock
-tree on; the synthesis, floorplan and placement are run 60's, whose content
-stamps match the head's. Then `make -o build/flow/7_eco.odb signoff` on 14
-threads took its route as the ECO's output, with the ECO left out, and run
-record 22 says how its own checks were run. With the open list brought to
-its figures the sign-off gives
+Run 72 is not a release. It is `make droute` on 14 threads in a copy of run
+67's folder, which ran only the new stage `droute_polish` (commit 42b60e8)
+on run 67's detailed route; the synthesis, floorplan and placement are run
+60's and the tree and routes run 67's, whose content stamps match the
+head's. It took 1,058 s and ended with no router marker:
 
 ```
-SIGNOFF OPEN tae (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+[INFO DRT-0195] Start 21st stubborn tiles iteration.
+[INFO DRT-0199]   Number of violations = 0.
+```
+
+Then `make -o build/flow/7_eco.odb final views` took that route as the
+ECO's output, with the ECO left out, and the sign-off and our own checks ran
+on it as run record 23 says. With the open list brought to its figures the
+sign-off with `--record`, which wrote `runs/signoff.csv`, gives
+
+```
+SIGNOFF OPEN tae (not signed off): 24 passed; open: antenna, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
 The `--release` form was not run on it. Every open row of `signoff/pending`,
-with its run 67 figure:
+with its run 72 figure:
 
 | row | figure |
 |---|---|
 | `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
-| `tae:routing` | global route overflow 154 before repair, 187 after; 35 router markers after iteration 12, in channel 0's acquisition and peak units and beside the AXI slave's registers |
-| `tae:antenna` | 576 nets over the ratio, after jumpers on the global route; no diodes, since the ECO did not run |
-| `tae:drc` | 4 markers, all m1.2, in channel 0's peak unit |
-| `tae:lvs` | 7 shorts at the router's markers |
+| `tae:antenna` | 576 nets over the ratio, after jumpers on the global route; the ECO places no diodes |
 | `tae:slack` | setup met; hold -0.020 ns at tt and -0.017 ns at ff on one endpoint, `scan_in[17]` into a read register of `u_bank1_sample` |
-| `tae:electrical` | 349 slew misses at ss (46 at tt, 17 at ff) and 3 capacitance misses, before any ECO |
-| `stage_margins` | 18, 46 and 0 of the 200 worst endpoints outside the place, tree and global-route margins (23 more not in the placement database) |
+| `tae:electrical` | 352 slew misses at ss (46 at tt, 17 at ff) and 3 capacitance misses, without the ECO |
+| `stage_margins` | 36, 45 and 0 of the 200 worst endpoints outside the place, tree and global-route margins |
 | `backend_cases` | 13 of 14 bad inputs caught, the stage-margin case cannot be told apart while the plain block fails |
 
-## Runs 58 to 67
+## Runs 58 to 72
 
 Runs 58 to 62 tested the capacitance, slew margin and antenna changes on
 clean clones (run record 21). The antenna repair on the overflowing route
@@ -85,18 +93,22 @@ route. Run 64 built the tree with lead drivers beside the root, inserted
 antenna jumpers and routed; the insertion was met, but two leads were routed
 through the wrong gap of column R and the skew was 0.953 ns. Run 65 added
 the relays at the mouths, run 66 signed off that tree and tried the ECO with
-diodes, and run 67 marked the trunk's nets as clock nets.
+diodes, and run 67 marked the trunk's nets as clock nets. Runs 68 to 72
+worked on run 67's route (run record 23). Runs 68 to 71 ran the ECO, with and
+without diodes, with the old wires held and from the guides alone, and none
+of their routes came down. Run 72 continued run 67's route in a session of
+its own, where the router's stubborn-tile passes took the last markers.
 
-| figure | run 56 | run 62 | run 66 | run 67 |
-|---|---|---|---|---|
-| setup WNS at ss, final (ns) | -0.513 | -0.083 | -0.001 | +0.070 |
-| hold WNS, worst corner (ns) | +0.040 | -0.002 | +0.022 | -0.020 |
-| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.024 / 0.673 | 3.018 / 0.577 |
-| clock slew at tt (ps) | 146.9 | 143.2 | 156.5 | 145.6 |
-| global route overflow before / after repair | 118 / 188 | 215 / 285 | 202 / 190 | 154 / 187 |
-| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 19 / 7 / 4 | 35 / 4 / 7 |
-| slew misses at ss | 2,259 | 352 | 333 | 349 |
-| antenna nets | 701 | 699 | 570 | 576 |
+| figure | run 56 | run 62 | run 66 | run 67 | run 72 |
+|---|---|---|---|---|---|
+| setup WNS at ss, final (ns) | -0.513 | -0.083 | -0.001 | +0.070 | +0.070 |
+| hold WNS, worst corner (ns) | +0.040 | -0.002 | +0.022 | -0.020 | -0.020 |
+| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.024 / 0.673 | 3.018 / 0.577 | 3.018 / 0.577 |
+| clock slew at tt (ps) | 146.9 | 143.2 | 156.5 | 145.6 | 145.6 |
+| global route overflow before / after repair | 118 / 188 | 215 / 285 | 202 / 190 | 154 / 187 | 154 / 187 |
+| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 19 / 7 / 4 | 35 / 4 / 7 | 0 / 0 / 0 |
+| slew misses at ss | 2,259 | 352 | 333 | 349 | 352 |
+| antenna nets | 701 | 699 | 570 | 576 | 576 |
 
 ## Release 1.2
 
@@ -145,34 +157,35 @@ at ss. Its figures stay in run record 16 and in the run table.
 
 ## Targets and results
 
-Run 67 is the best block above. Figures are the sign-off's on the extracted
-final block unless noted. It was signed off on its detailed route without
-the ECO, which ends with 35 markers, so slack and electrical figures are those
-before any repair on the extracted wires.
+Run 72 is the best block above. Figures are the sign-off's on the extracted
+final block unless noted. It was signed off on its continued detailed route
+without the ECO, so slack and electrical figures are those before any repair
+on the extracted wires. Its placement, tree and global route are run 60's and
+run 67's.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample rate per channel | 640 MS/s, every cycle | 640 | run 67, bench `test=workload` |
-| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 67, bench `test=workload` |
-| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 67, bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.51 ns, after the tree +0.26 ns, after global routing -0.32 ns; final +0.070 ns | runs 60 and 67 |
-| hold | 0.05 ns uncertainty, every corner | final -0.020 ns at tt and -0.017 ns at ff (1 endpoint, `scan_in[17]` into a read register of `u_bank1_sample`) | run 67 |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.018 ns, 0.577 ns over 5,631 registers and macros | run 67, `scripts/clock_tree.tcl` |
-| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.287 ns at worst over the three clocks | run 67, sign-off |
-| clock slew | 150 ps at tt | 145.6 ps | run 67, sign-off |
-| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 67 |
-| starting utilization | 46% at RTL freeze | 30.2% of 314,708 um2 on the grown outline | run 67 |
-| placed cells | about 38,000 | 34,165 with taps (16 lanes) | run 67, sign-off |
-| global route overflow | none | 154 before repair, 187 after | run 67 |
-| detailed route | no violations | 35 router markers, 4 DRC markers, 7 shorts, 576 antenna nets | run 67, sign-off |
-| static IR drop | 3% per rail | 0.69% (12.3 mV) | run 67, sign-off |
-| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.8% | run 67, `scripts/correlation.tcl` |
-| stage margins, 200 worst endpoints | within each stage's margin | 18, 46 and 0 outside (place, tree, global route) | run 67, `scripts/stage_margins.tcl` |
-| coverage, lines and branches | 90% | 99.8%, 98.8% | run 67, sign-off `coverage` |
-| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 67, sign-off `mutants` |
-| no control output unknown after each reset | all | 64 of 64 checks | run 67, `scripts/four_state.sh` |
-| scan shift through every chain | 18 chains | 18 of 18 on run 67's final netlist | run 67, `scripts/scan_shift.sh` |
-| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 67, `scripts/check_views.tcl` |
+| sample rate per channel | 640 MS/s, every cycle | 640 | run 72, bench `test=workload` |
+| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 72, bench `test=workload` |
+| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 72, bench `test=workload` |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.51 ns, after the tree +0.26 ns, after global routing -0.32 ns; final +0.070 ns | runs 60, 67 and 72 |
+| hold | 0.05 ns uncertainty, every corner | final -0.020 ns at tt and -0.017 ns at ff (1 endpoint, `scan_in[17]` into a read register of `u_bank1_sample`) | run 72 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.018 ns, 0.577 ns over 5,631 registers and macros | run 72, `scripts/clock_tree.tcl` |
+| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.287 ns at worst over the three clocks | run 72, sign-off |
+| clock slew | 150 ps at tt | 145.6 ps | run 72, sign-off |
+| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 72 |
+| starting utilization | 46% at RTL freeze | 30.2% of 314,708 um2 on the grown outline | run 72 |
+| placed cells | about 38,000 | 34,165 with taps (16 lanes) | run 72, sign-off |
+| global route overflow | none | 154 before repair, 187 after | run 67 (run 72's global route) |
+| detailed route | no violations | no router markers, no DRC markers, no shorts; 576 antenna nets | run 72, sign-off |
+| static IR drop | 3% per rail | 0.69% (12.3 mV) | run 72, sign-off |
+| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.8% | run 72, `scripts/correlation.tcl` |
+| stage margins, 200 worst endpoints | within each stage's margin | 36, 45 and 0 outside (place, tree, global route) | run 72, `scripts/stage_margins.tcl` |
+| coverage, lines and branches | 90% | 99.8%, 98.8% | run 72, sign-off `coverage` |
+| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 72, sign-off `mutants` |
+| no control output unknown after each reset | all | 64 of 64 checks | run 72, `scripts/four_state.sh` |
+| scan shift through every chain | 18 chains | 18 of 18 on run 72's final netlist | run 72, `scripts/scan_shift.sh` |
+| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 72, `scripts/check_views.tcl` |
 
 ## RTL freeze
 
@@ -286,7 +299,7 @@ worst endpoints against each stage's estimate and margin) run in
 `make signoff`, with their bad inputs in `scripts/check_backend_cases.sh`.
 The clock-tree check judges the registers' and macros' clock pins and reports
 the clock gates' CLK pins apart, since a gate is a node inside the tree. On
-run 67's final block the backend bad inputs catch 13 of 14. The stage-margin
+run 72's final block the backend bad inputs catch 13 of 14. The stage-margin
 case cannot be told apart while the plain block already fails that check,
 and the met4 correlation case, missed in the same way up to run 56, is caught
 now that the block passes correlation.
@@ -309,7 +322,11 @@ project's own checks.
 
 `make signoff` from a clean checkout took 117 minutes on 14 threads in run 52,
 24 of them in global placement and 54 in the twelve detailed-route
-iterations (116 minutes in run 46, 96 in run 33 with two iterations).
+iterations (116 minutes in run 46, 96 in run 33 with two iterations). The
+detailed route now goes on in a stage of its own (`droute_polish`) until no
+marker is left or 40 more iterations have run, which took 1,058 s on 14
+threads in run 72. That stage has not yet run within a clean-checkout `make
+signoff`.
 
 ## Verification
 
