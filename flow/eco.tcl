@@ -59,8 +59,10 @@ global_route -start_incremental
 
 # Repair on the extracted wires
 # The new nets have no parasitics until they are routed (EST-0027), so the repair is optimistic
-# about them. A small setup margin, since these are the parasitics that finish reports.
-repair_electrical
+# about them. A small setup margin, since these are the parasitics that finish reports. The slew
+# repair is left out: its 259 buffers and 220 resized cells, many of them in strip B's south end,
+# left a route that did not converge (run 71: 3,621 markers after iteration 7), so the slew and
+# capacitance misses stay open.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]

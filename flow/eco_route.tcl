@@ -38,6 +38,9 @@ set start_antennas [dict get $edit antenna_violations]
 # router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not touch, as
 # run 54 did after 436 s at u_bank1_sample/u_macro/din0[25]. That net's wire is then destroyed and
 # the route started again, four times at most; any other error, or a fifth, fails the stage.
+# The bound is that of the continued route, because the router's stubborn-tile passes, which start
+# once few markers are left, take the last of them (run 72).
+set eco_route_iterations 40
 set input $out/7_eco_edit.odb
 set output $out/7_eco_routed.odb
 file delete $output $out/7_eco_retry.odb
@@ -45,7 +48,7 @@ for {set attempt 1} {1} {incr attempt} {
     set log $out/logs/7_eco_route_$attempt.log
     set count $out/reports/7_eco_route_markers.txt
     file delete $log $count
-    set script [string map [list @INPUT@ $input @OUTPUT@ $output @COUNT@ $count @ITERATIONS@ $droute_iterations \
+    set script [string map [list @INPUT@ $input @OUTPUT@ $output @COUNT@ $count @ITERATIONS@ $eco_route_iterations \
         @DRC@ $out/reports/7_eco_drc.rpt @MAZE@ $out/logs/7_eco_maze.log] {
         read_db @INPUT@
         detailed_route -droute_end_iter @ITERATIONS@ -output_drc @DRC@ -output_maze @MAZE@ -drc_report_iter_step 5 -verbose 1 -no_pin_access

@@ -1,9 +1,9 @@
-Runs 68 to 72: the ECO's route, and the route continued
+Runs 68 to 73: the ECO's route, and the route continued
 =========================================================
 
 Run 67 was signed off on its detailed route without the ECO, because the
 ECO's own route had never come back down to the first route's markers. Runs
-68 to 72 look at that route again, all on run 67's detailed route, whose
+68 to 73 look at that route again, all on run 67's detailed route, whose
 flow up to that stage is the head's.
 
 What the router does with a routed block
@@ -88,9 +88,9 @@ of its 4,668 markers lay in strip B's south end (x 600 to 900 um, y 0 to
 200 um), where run 63's had lain, around the repair's buffers at the write
 corner of ``u_bank1_peak`` and the port repeaters.
 
-The ECO now places no diodes and holds the wires that it keeps. On this
-block it still does not converge, so the antenna nets, the slew misses and
-the hold miss stay open.
+The ECO now places no diodes and holds the wires that it keeps. With the
+slew repair in it still does not converge, and run 73 below leaves that
+repair out.
 
 Output ports
 ------------
@@ -172,10 +172,45 @@ The placement and the global route are run 67's, so its pictures
 ``22_run67_placement_density.png`` and ``22_run67_route_congestion.png``
 stand for run 72 as well.
 
-Still open after run 72: the antenna nets, the hold miss on ``scan_in[17]``,
-the slew and capacitance misses, all of which the ECO would repair if its
-route converged, and the stage margins and the die-area goal. The trigger
-outputs' slew needs the floorplan fix above.
+Still open after run 72: the antenna nets, the hold miss on ``scan_in[17]``
+(see run 73), the slew and capacitance misses, and the stage margins and
+the die-area goal. The trigger outputs' slew needs the floorplan fix above.
+
+Run 73
+------
+
+Run 73 is ``make eco`` on 12 threads in a copy of run 72's folder, with the
+slew repair left out of the ECO's first session and the bound of the ECO's
+route raised to 40 iterations. The edit repaired hold only. It added 8 hold
+buffers and moved no other cell, and 50 nets were to be routed again. The
+route held every other wire and came down at once:
+
+=========================  ===========
+markers after iteration    run 73
+=========================  ===========
+0                          102
+1                          31
+2                          34
+3                          13
+5                          0
+=========================  ===========
+
+The first session took 205 s and the second 250 s. On the flow's extraction
+of the result, hold is +0.039 ns at ff and +0.178 ns at ss (-0.040 and
++0.016 before), and setup stays at +0.070 ns. The 50 routed nets brought 16
+more nets over the antenna ratio, 592 against 576, and the stage refused the
+ECO by its rule and passed run 72's route on unchanged:
+
+::
+
+    eco_route: refused, 592 antenna violations after the ECO, 576 before; 7_droute_polish.odb passed on unchanged
+
+So run 73's final block is run 72's, and it was not signed off again. This
+is the first ECO whose route converged on this block. The stage keeps the
+hold repair without the slew repair and the bound of 40. What it still
+needs is an antenna repair on the nets that it routes again, with jumpers
+or with diodes on those nets alone, so that its route does not add antenna
+nets.
 
 Stage margins
 -------------

@@ -80,6 +80,7 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 70   run 69's edit, from guides  ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          23
 71   ECO without diodes          ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          23
 72   run 67's route, continued   sign-off, no ECO    +0.070    0.000     -0.020  154         0       30.2%          23
+73   ECO, hold repair only       ECO, refused        +0.070    0.000     +0.039  154         --      30.2%          23
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -181,3 +182,6 @@ stopped in the ECO's route; their figures are those of the flow's
 extraction before the ECO, with hold at ff. Run 72 is ``make droute`` in a copy of run 67's folder on 14
 threads, which ran only the new stage that continues the detailed route,
 and the sign-off of that route with the ECO left out; figures as for run 28.
+Run 73 is ``make eco`` in a copy of run 72's folder on 12 threads, whose
+stage refused its result; its figures are the flow's extraction after the
+ECO, with hold at ff.

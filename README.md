@@ -21,7 +21,11 @@ Open are 576 antenna nets, a hold miss of 0.020 ns on one scan input, 352
 slew misses and 3 capacitance misses at ss, and the die-area goal. Those are
 what the ECO would repair, but on this block the ECO's own route does not
 converge, with diodes or without them (runs 68 to 71, run record 23), so
-run 72 was signed off on its continued route without the ECO. Three
+run 72 was signed off on its continued route without the ECO. Run 73 left
+the slew repair out of the ECO. Its route came to no marker in 250 s and
+hold was repaired (+0.039 ns at ff on the flow's extraction), but the 50
+routed nets brought 16 more antenna nets, and the stage refused the result
+by its rule. Three
 floorplans at the outline frozen at RTL freeze overflowed in global
 routing, the last of them the third floorplan of run 24 (23,829). The
 outline then grew at 1.6 by the steps that the routing demand asks for,
@@ -82,7 +86,7 @@ with its run 72 figure:
 | `stage_margins` | 36, 45 and 0 of the 200 worst endpoints outside the place, tree and global-route margins |
 | `backend_cases` | 13 of 14 bad inputs caught, the stage-margin case cannot be told apart while the plain block fails |
 
-## Runs 58 to 72
+## Runs 58 to 73
 
 Runs 58 to 62 tested the capacitance, slew margin and antenna changes on
 clean clones (run record 21). The antenna repair on the overflowing route
@@ -97,7 +101,8 @@ diodes, and run 67 marked the trunk's nets as clock nets. Runs 68 to 72
 worked on run 67's route (run record 23). Runs 68 to 71 ran the ECO, with and
 without diodes, with the old wires held and from the guides alone, and none
 of their routes came down. Run 72 continued run 67's route in a session of
-its own, where the router's stubborn-tile passes took the last markers.
+its own, where the router's stubborn-tile passes took the last markers, and
+run 73 ran the ECO with hold repair alone on that route.
 
 | figure | run 56 | run 62 | run 66 | run 67 | run 72 |
 |---|---|---|---|---|---|
