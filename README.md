@@ -25,8 +25,8 @@ run 72 was signed off on its continued route without the ECO. Run 73 left
 the slew repair out of the ECO. Its route came to no marker in 250 s and
 hold was repaired (+0.039 ns at ff on the flow's extraction), but the 50
 routed nets brought 16 more antenna nets, and the stage refused the result
-by its rule. Three
-floorplans at the outline frozen at RTL freeze overflowed in global
+by its rule.
+Three floorplans at the outline frozen at RTL freeze overflowed in global
 routing, the last of them the third floorplan of run 24 (23,829). The
 outline then grew at 1.6 by the steps that the routing demand asks for,
 11.4% more die area in all (section Outline below). On it the detailed
