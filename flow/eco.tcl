@@ -50,6 +50,7 @@ extract_corners $out/7_droute_polish.odb $out/7_droute_polish
 set start_electrical [electrical_violations $out/reports/7_eco_electrical_before.rpt]
 write_stage_report $out/reports/7_eco_before.rpt [lmap {check count} $start_electrical { format "max_%s_violations %d" $check $count }]
 set start_antennas [antenna_nets $out/reports/7_eco_antenna_before.rpt]
+set start_antenna_pins [antenna_pins $out/reports/7_eco_antenna_before.rpt]
 set start_cells [dict filter [cell_states $block] script {name state} { expr {[lindex $state 0] ni $spacers} }]
 
 set removed_spacers [remove_spacers $block]
@@ -67,26 +68,14 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]
 
-# New and resized cells legal
-# Every other cell is locked, so that legalization moves only the cells that the repair has placed.
-# Decap and filler cells may abut a tie cell, so its padding is taken off again afterwards.
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-}
-pad_cells 1
-detailed_placement -max_displacement $legalize_displacement
-foreach inst $held { $inst setPlacementStatus PLACED }
-
 # Antenna diodes
-# None go in here. With the 1,999 diodes that this session placed on run 67's wires, the route after
-# the edit started at 43,545 markers and still had 14,451 after iteration 3 (run 70), against 28,161
-# and 5,720 on the same block without them (run 67), so the nets over the ratio stay open.
-pad_cells 0
+# Diodes go in at the pins over the ratio on the routed wires. repair_antennas gave the same 657 pins
+# of run 67's route 2,015 diodes, and with run 70's 1,999 the route after the edit did not converge.
+set diodes [place_diodes $block $start_antenna_pins ECO_DIODE_]
+puts "eco: $diodes diodes at the pins over the antenna ratio"
+
+# New and resized cells legal
+legalize_edit $block $cells
 
 set edited [edited_cells $block $cells]
 set restored [restore_spacers $block $removed_spacers $edited]
@@ -94,24 +83,8 @@ check_placement
 puts "eco: [llength $edited] cells new or moved, [expr {[llength $removed_spacers] - $restored}] of [llength $removed_spacers] decap and filler cells left out"
 
 # Nets to route again
-# A net is routed again when its pins changed or when one of its cells is new, resized or moved.
-set nets [dict create]
-foreach name $edited {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-    }
-}
-dict for {name list} [net_pins $block] {
-    if {![dict exists $pins $name] || [dict get $pins $name] ne $list} { dict set nets $name [$block findNet $name] }
-}
-set destroyed 0
-dict for {name net} $nets {
-    if {[$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-}
-puts "eco: [dict size $nets] nets to route, $destroyed wires destroyed"
+lassign [clear_edited_nets $block $edited $pins] net_count destroyed
+puts "eco: $net_count nets to route, $destroyed wires destroyed"
 
 # Guides
 # As in global routing, an overflowing block is routed on when route_overflow is "record".

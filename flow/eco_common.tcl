@@ -132,3 +132,95 @@ proc restore_spacers {block removed edited} {
     global_connect
     return $restored
 }
+
+# Antenna diodes
+# One diode goes in beside each pin over the ratio, set at the pin and legalized later. Its 0.43 um2
+# of diffusion raises the kit's side-area limit on every layer from 400 to about 2,770, above the worst
+# ratio on the routed block (1,181 on met3, run 72), so one is enough where the wire keeps its path.
+# antenna_pins reads the report of the last check_antennas.
+proc antenna_pins {path} {
+    set pins {}
+    if {[file exists $path]} {
+        set net ""
+        set pin ""
+        set channel [open $path]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^Net: (.*)$} $line -> net]} continue
+            if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+            if {[string match "*(VIOLATED)*" $line] && [lsearch -exact $pins $pin] < 0} { lappend pins $pin }
+        }
+        close $channel
+    }
+    if {[ant::antenna_violation_count] > 0 && [llength $pins] == 0} {
+        error "eco: no pin read from [file tail $path], [ant::antenna_violation_count] violations counted"
+    }
+    return $pins
+}
+
+proc find_iterm {block pin} {
+    set split [string last / $pin]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "eco: no instance for antenna pin $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on antenna pin $pin" }
+    return $iterm
+}
+
+proc place_diodes {block pins prefix} {
+    global diode_cell
+    set master [[ord::get_db] findMaster $diode_cell]
+    set count 0
+    foreach pin $pins {
+        set iterm [find_iterm $block $pin]
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $master $prefix$count]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        incr count
+    }
+    return $count
+}
+
+# Legalization of an edit
+# Every cell that the edit left as it was is locked, so that legalization moves only the new and
+# resized cells. Decap and filler cells may abut a tie cell, so its padding is taken off again afterwards.
+proc legalize_edit {block cells} {
+    global legalize_displacement
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    pad_cells 1
+    detailed_placement -max_displacement $legalize_displacement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    pad_cells 0
+}
+
+# Nets to route again
+# A net is routed again when its pins changed or when one of its cells is new, resized or moved.
+proc clear_edited_nets {block edited pins} {
+    set nets [dict create]
+    foreach name $edited {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name list} [net_pins $block] {
+        if {![dict exists $pins $name] || [dict get $pins $name] ne $list} { dict set nets $name [$block findNet $name] }
+    }
+    set destroyed 0
+    dict for {name net} $nets {
+        if {[$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    return [list [dict size $nets] $destroyed]
+}

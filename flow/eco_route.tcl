@@ -41,51 +41,117 @@ set start_antennas [dict get $edit antenna_violations]
 # The bound is that of the continued route, because the router's stubborn-tile passes, which start
 # once few markers are left, take the last of them (run 72).
 set eco_route_iterations 40
-set input $out/7_eco_edit.odb
-set output $out/7_eco_routed.odb
-file delete $output $out/7_eco_retry.odb
-for {set attempt 1} {1} {incr attempt} {
-    set log $out/logs/7_eco_route_$attempt.log
-    set count $out/reports/7_eco_route_markers.txt
-    file delete $log $count
-    set script [string map [list @INPUT@ $input @OUTPUT@ $output @COUNT@ $count @ITERATIONS@ $eco_route_iterations \
-        @DRC@ $out/reports/7_eco_drc.rpt @MAZE@ $out/logs/7_eco_maze.log] {
-        read_db @INPUT@
-        detailed_route -droute_end_iter @ITERATIONS@ -output_drc @DRC@ -output_maze @MAZE@ -drc_report_iter_step 5 -verbose 1 -no_pin_access
-        set channel [open @COUNT@ w]
-        puts $channel "drc_markers [drt::detailed_route_num_drvs]"
+proc route_block {input output round} {
+    global out eco_route_iterations
+    file delete $output $out/7_eco_retry.odb
+    for {set attempt 1} {1} {incr attempt} {
+        set log $out/logs/7_eco_route_${round}_$attempt.log
+        set count $out/reports/7_eco_route_markers.txt
+        file delete $log $count
+        set script [string map [list @INPUT@ $input @OUTPUT@ $output @COUNT@ $count @ITERATIONS@ $eco_route_iterations \
+            @DRC@ $out/reports/7_eco_drc.rpt @MAZE@ $out/logs/7_eco_maze.log] {
+            read_db @INPUT@
+            detailed_route -droute_end_iter @ITERATIONS@ -output_drc @DRC@ -output_maze @MAZE@ -drc_report_iter_step 5 -verbose 1 -no_pin_access
+            set channel [open @COUNT@ w]
+            puts $channel "drc_markers [drt::detailed_route_num_drvs]"
+            close $channel
+            write_db @OUTPUT@
+        }]
+        set failed [catch { exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $log }]
+        if {!$failed && [file exists $output] && [file exists $count]} break
+        set channel [open $log]
+        set text [read $channel]
         close $channel
-        write_db @OUTPUT@
-    }]
-    set failed [catch { exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $log }]
-    if {!$failed && [file exists $output] && [file exists $count]} break
-    set channel [open $log]
+        if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            error "eco_route: detailed route stopped, round $round, attempt $attempt, see [file tail $log]"
+        }
+        set script [string map [list @INPUT@ $input @OUTPUT@ $out/7_eco_retry.odb @PIN@ $pin] {
+            source $::env(FLOW_DIR)/settings.tcl
+            source $::env(FLOW_DIR)/eco_common.tcl
+            read_db @INPUT@
+            set net [[find_iterm [ord::get_db_block] {@PIN@}] getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "eco_route: the wire of [$net getName] destroyed"
+            write_db @OUTPUT@
+        }]
+        exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $out/logs/7_eco_retry_${round}_$attempt.log
+        set input $out/7_eco_retry.odb
+        puts "eco_route: DRT-1231 at $pin, round $round, attempt $attempt; the route runs again without that net's wire"
+    }
+    set channel [open $count]
     set text [read $channel]
     close $channel
-    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-        error "eco_route: detailed route stopped, attempt $attempt, see [file tail $log]"
-    }
-    set script [string map [list @INPUT@ $input @OUTPUT@ $out/7_eco_retry.odb @PIN@ $pin] {
+    if {![regexp -line {^drc_markers (\d+)$} $text -> markers]} { error "eco_route: no marker count from the route" }
+    return $markers
+}
+
+# Antenna rounds
+# A net that the route took along a new path can break the ratio at a pin that had no diode. After
+# each route the check runs on the new wires, diodes go in at the pins over the ratio as in the first
+# session, and the nets they join are routed again, with antenna_rounds routes in all.
+set antenna_rounds 3
+proc antenna_round {input output round} {
+    global out
+    set report $out/reports/7_eco_antenna_round.txt
+    file delete $output $report
+    set script [string map [list @INPUT@ $input @OUTPUT@ $output @REPORT@ $report @ROUND@ $round] {
+        source $::env(FLOW_DIR)/settings.tcl
+        source $::env(FLOW_DIR)/eco_common.tcl
+        source $::env(FLOW_DIR)/access_points.tcl
         read_db @INPUT@
         set block [ord::get_db_block]
-        set split [string last / {@PIN@}]
-        set inst [$block findInst [string range {@PIN@} 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} { error "eco_route: no instance for pin @PIN@" }
-        set iterm [$inst findITerm [string range {@PIN@} [expr {$split + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: no net on pin @PIN@" }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        puts "eco_route: the wire of [$net getName] destroyed"
-        write_db @OUTPUT@
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+        foreach {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        set spacers [concat $decap_cells $fill_cells]
+        set violations [llength [antenna_nets $out/reports/7_eco_antenna_round_@ROUND@.rpt]]
+        set antenna_pins [antenna_pins $out/reports/7_eco_antenna_round_@ROUND@.rpt]
+        set diodes 0
+        set net_count 0
+        if {$violations} {
+            set removed_spacers [remove_spacers $block]
+            set cells [cell_states $block]
+            set pins [net_pins $block]
+            global_route -start_incremental
+            set diodes [place_diodes $block $antenna_pins ECO_DIODE_@ROUND@_]
+            legalize_edit $block $cells
+            set edited [edited_cells $block $cells]
+            restore_spacers $block $removed_spacers $edited
+            check_placement
+            set net_count [lindex [clear_edited_nets $block $edited $pins] 0]
+            set congestion [expr {$route_overflow eq "record" ? "-allow_congestion" : ""}]
+            global_route -end_incremental {*}$congestion
+            pin_access
+            move_macro_access_points $block [ord::microns_to_dbu 1.0]
+            write_db @OUTPUT@
+        }
+        set channel [open @REPORT@ w]
+        puts $channel "antenna_violations $violations\ndiodes_added $diodes\nnets_to_route $net_count"
+        close $channel
     }]
-    exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $out/logs/7_eco_retry_$attempt.log
-    set input $out/7_eco_retry.odb
-    puts "eco_route: DRT-1231 at $pin, attempt $attempt; the route runs again without that net's wire"
+    exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $out/logs/7_eco_antenna_round_$round.log
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    foreach name {antenna_violations diodes_added nets_to_route} {
+        if {![regexp -line "^$name (\\d+)\$" $text -> value]} { error "eco_route: no $name line from antenna round $round" }
+        dict set figures $name $value
+    }
+    return $figures
 }
-set channel [open $count]
-set text [read $channel]
-close $channel
-if {![regexp -line {^drc_markers (\d+)$} $text -> markers]} { error "eco_route: no marker count from the route" }
+
+set input $out/7_eco_edit.odb
+for {set round 1} {1} {incr round} {
+    set markers [route_block $input $out/7_eco_routed.odb $round]
+    puts "eco_route: route $round ended with $markers markers"
+    if {$round == $antenna_rounds} break
+    set figures [antenna_round $out/7_eco_routed.odb $out/7_eco_antenna_edit.odb $round]
+    puts "eco_route: antenna round $round, [dict get $figures antenna_violations] nets over the ratio,\
+        [dict get $figures diodes_added] diodes, [dict get $figures nets_to_route] nets to route"
+    if {[dict get $figures diodes_added] == 0} break
+    set input $out/7_eco_antenna_edit.odb
+}
 
 read_corners $out/7_eco_routed.odb
 set_propagated_clock [all_clocks]
