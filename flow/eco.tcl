@@ -58,12 +58,28 @@ set cells [cell_states $block]
 set pins [net_pins $block]
 global_route -start_incremental
 
-# Repair on the extracted wires
+# Slew and capacitance repair
+# Only the nets over the SDC's slew limit or a capacitance or fanout limit are repaired, and every
+# other signal net is held. On run 72's extracted block 145 din0 nets in strip B stood over the
+# run-time SRAM view's 0.25 ns aim and none over the SDC's 0.75 ns, which is the limit at sign-off.
+# The repair of every net put 259 buffers and 220 resized cells in, many of them in strip B's south
+# end, and that route did not converge (run 71: 3,621 markers after iteration 7).
+set sdc_max_slew 0.75
+set electrical_nets [electrical_nets $block $out/reports/7_eco_electrical_before.rpt $sdc_max_slew]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $electrical_nets [$net getName]]} continue
+    if {[$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+repair_electrical
+foreach net $held_nets { $net setDoNotTouch 0 }
+puts "eco: [dict size $electrical_nets] nets with electrical misses repaired"
+
+# Timing repair on the extracted wires
 # The new nets have no parasitics until they are routed (EST-0027), so the repair is optimistic
-# about them. A small setup margin, since these are the parasitics that finish reports. The slew
-# repair is left out: its 259 buffers and 220 resized cells, many of them in strip B's south end,
-# left a route that did not converge (run 71: 3,621 markers after iteration 7), so the slew and
-# capacitance misses stay open.
+# about them. A small setup margin, since these are the parasitics that finish reports.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]

@@ -162,6 +162,7 @@ proc find_iterm {block pin} {
     set name [string range $pin 0 [expr {$split - 1}]]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
     if {$inst eq "NULL"} { error "eco: no instance for antenna pin $pin" }
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on antenna pin $pin" }
@@ -223,4 +224,23 @@ proc clear_edited_nets {block edited pins} {
         incr destroyed
     }
     return [list [dict size $nets] $destroyed]
+}
+
+# Nets of the electrical misses
+# A net counts when one of its pins is over the given slew limit or its driver over its capacitance or
+# fanout limit, as read from a report of electrical_violations.
+proc electrical_nets {block path slew_limit} {
+    set nets [dict create]
+    set check ""
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \(VIOLATED\)} $line -> pin limit value]} continue
+        if {$check eq "slew" && $value <= $slew_limit} continue
+        set bterm [$block findBTerm $pin]
+        set net [expr {$bterm ne "NULL" ? [$bterm getNet] : [[find_iterm $block $pin] getNet]}]
+        dict set nets [$net getName] $net
+    }
+    close $channel
+    return $nets
 }
