@@ -84,28 +84,38 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]
 
-# Antenna diodes
-# Diodes go in at the pins over the ratio on the routed wires. repair_antennas gave the same 657 pins
-# of run 67's route 2,015 diodes, and with run 70's 1,999 the route after the edit did not converge.
-set diodes [place_diodes $block $start_antenna_pins ECO_DIODE_]
-puts "eco: $diodes diodes at the pins over the antenna ratio"
-
 # New and resized cells legal
 legalize_edit $block $cells
-
 set edited [edited_cells $block $cells]
-set restored [restore_spacers $block $removed_spacers $edited]
-check_placement
-puts "eco: [llength $edited] cells new or moved, [expr {[llength $removed_spacers] - $restored}] of [llength $removed_spacers] decap and filler cells left out"
 
 # Nets to route again
 lassign [clear_edited_nets $block $edited $pins] net_count destroyed
-puts "eco: $net_count nets to route, $destroyed wires destroyed"
+puts "eco: [llength $edited] cells new or moved, $net_count nets to route, $destroyed wires destroyed"
 
 # Guides
 # As in global routing, an overflowing block is routed on when route_overflow is "record".
 set congestion [expr {$route_overflow eq "record" ? "-allow_congestion" : ""}]
 global_route -end_incremental {*}$congestion
+
+# Antenna diodes
+# Diodes go in at the pins over the ratio on the routed wires, and the nets they join are routed
+# again on their guides from the global route, which the incremental global route would otherwise
+# replace. With new guides the 576 antenna nets of run 72 came back 49% longer in all, one of them
+# 716 um long before and 2,930 um after, and setup fell to -0.86 ns (run 74). On their old guides
+# they came back 2% longer. repair_antennas gave the same 657 pins 2,015 diodes, and with run 70's
+# 1,999 the route after the edit did not converge.
+set diode_cells [cell_states $block]
+set diode_pins [net_pins $block]
+set diodes [place_diodes $block $start_antenna_pins ECO_DIODE_]
+legalize_edit $block $diode_cells
+set diode_edited [edited_cells $block $diode_cells]
+lassign [clear_edited_nets $block $diode_edited $diode_pins] diode_nets destroyed
+puts "eco: $diodes diodes at the pins over the antenna ratio, $diode_nets nets to route on their guides"
+
+set edited [lsort -unique [concat $edited $diode_edited]]
+set restored [restore_spacers $block $removed_spacers $edited]
+check_placement
+puts "eco: [expr {[llength $removed_spacers] - $restored}] of [llength $removed_spacers] decap and filler cells left out"
 
 # Access points
 # The new and resized cells need access points, and pin_access gives every pin new ones, so the

@@ -52,13 +52,22 @@ proc route_block {input output round} {
             @DRC@ $out/reports/7_eco_drc.rpt @MAZE@ $out/logs/7_eco_maze.log] {
             read_db @INPUT@
             detailed_route -droute_end_iter @ITERATIONS@ -output_drc @DRC@ -output_maze @MAZE@ -drc_report_iter_step 5 -verbose 1 -no_pin_access
-            set channel [open @COUNT@ w]
-            puts $channel "drc_markers [drt::detailed_route_num_drvs]"
-            close $channel
+            set markers [drt::detailed_route_num_drvs]
             write_db @OUTPUT@
+            set channel [open @COUNT@ w]
+            puts $channel "drc_markers $markers"
+            close $channel
         }]
-        set failed [catch { exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $log }]
-        if {!$failed && [file exists $output] && [file exists $count]} break
+        # A session that reads its script from stdin goes on after an error, so only the count that
+        # it writes last tells a finished route.
+        catch { exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $log }
+        set markers ""
+        if {[file exists $count]} {
+            set channel [open $count]
+            regexp -line {^drc_markers (\d+)$} [read $channel] -> markers
+            close $channel
+        }
+        if {$markers ne "" && [file exists $output]} break
         set channel [open $log]
         set text [read $channel]
         close $channel
@@ -78,17 +87,13 @@ proc route_block {input output round} {
         set input $out/7_eco_retry.odb
         puts "eco_route: DRT-1231 at $pin, round $round, attempt $attempt; the route runs again without that net's wire"
     }
-    set channel [open $count]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^drc_markers (\d+)$} $text -> markers]} { error "eco_route: no marker count from the route" }
     return $markers
 }
 
 # Antenna rounds
 # A net that the route took along a new path can break the ratio at a pin that had no diode. After
 # each route the check runs on the new wires, diodes go in at the pins over the ratio as in the first
-# session, and the nets they join are routed again, with antenna_rounds routes in all.
+# session, and the nets they join are routed again on their guides, with antenna_rounds routes in all.
 set antenna_rounds 3
 proc antenna_round {input output round} {
     global out
@@ -101,9 +106,6 @@ proc antenna_round {input output round} {
         read_db @INPUT@
         set block [ord::get_db_block]
         set_routing_layers -signal $signal_layers -clock $clock_layers
-        foreach {layer adjustment} $layer_adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
         set spacers [concat $decap_cells $fill_cells]
         set violations [llength [antenna_nets $out/reports/7_eco_antenna_round_@ROUND@.rpt]]
         set antenna_pins [antenna_pins $out/reports/7_eco_antenna_round_@ROUND@.rpt]
@@ -113,15 +115,12 @@ proc antenna_round {input output round} {
             set removed_spacers [remove_spacers $block]
             set cells [cell_states $block]
             set pins [net_pins $block]
-            global_route -start_incremental
             set diodes [place_diodes $block $antenna_pins ECO_DIODE_@ROUND@_]
             legalize_edit $block $cells
             set edited [edited_cells $block $cells]
             restore_spacers $block $removed_spacers $edited
             check_placement
             set net_count [lindex [clear_edited_nets $block $edited $pins] 0]
-            set congestion [expr {$route_overflow eq "record" ? "-allow_congestion" : ""}]
-            global_route -end_incremental {*}$congestion
             pin_access
             move_macro_access_points $block [ord::microns_to_dbu 1.0]
             write_db @OUTPUT@
