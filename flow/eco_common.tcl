@@ -134,24 +134,38 @@ proc restore_spacers {block removed edited} {
 }
 
 # Antenna diodes
-# One diode goes in beside each pin over the ratio, set at the pin and legalized later. Its 0.43 um2
-# of diffusion raises the kit's side-area limit on every layer from 400 to about 2,770, above the worst
-# ratio on the routed block (1,181 on met3, run 72), so one is enough where the wire keeps its path.
-# antenna_pins reads the report of the last check_antennas.
+# Diodes go in beside each pin over the ratio, set at the pin and legalized later. On the kit's
+# side-area rule a pin without diffusion may carry 400 times its gate area, and 0.43 um2 of diode
+# raises that to about 2,770 and each further diode by about 174. So a pin gets as many diodes as its
+# worst ratio needs with 5% to spare, four at most. A pin that needs more gets one: of run 72's 657
+# pins 468 needed one diode, 45 two to four and 144 more than four, most of them on met4.
+# antenna_pins reads the report of the last check_antennas and gives each pin its diode count.
+set diode_limit_first 2770.0
+set diode_limit_step 174.0
+set diodes_per_pin 4
 proc antenna_pins {path} {
-    set pins {}
+    global diode_limit_first diode_limit_step diodes_per_pin
+    set pins [dict create]
     if {[file exists $path]} {
-        set net ""
         set pin ""
+        set ratio 0.0
         set channel [open $path]
         foreach line [split [read $channel] \n] {
-            if {[regexp {^Net: (.*)$} $line -> net]} continue
             if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
-            if {[string match "*(VIOLATED)*" $line] && [lsearch -exact $pins $pin] < 0} { lappend pins $pin }
+            if {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} continue
+            if {![regexp {Required ratio:\s+([0-9.]+) .*\(VIOLATED\)} $line -> required]} continue
+            set needed [expr {1.05 * $ratio}]
+            if {$required <= 400.0} {
+                set count [expr {1 + max(0, int(ceil(($needed - $diode_limit_first) / $diode_limit_step)))}]
+            } else {
+                set count [expr {max(1, int(ceil(($needed - $required) / $diode_limit_step)))}]
+            }
+            if {$count > $diodes_per_pin} { set count 1 }
+            if {![dict exists $pins $pin] || [dict get $pins $pin] < $count} { dict set pins $pin $count }
         }
         close $channel
     }
-    if {[ant::antenna_violation_count] > 0 && [llength $pins] == 0} {
+    if {[ant::antenna_violation_count] > 0 && [dict size $pins] == 0} {
         error "eco: no pin read from [file tail $path], [ant::antenna_violation_count] violations counted"
     }
     return $pins
@@ -173,14 +187,16 @@ proc place_diodes {block pins prefix} {
     global diode_cell
     set master [[ord::get_db] findMaster $diode_cell]
     set count 0
-    foreach pin $pins {
+    dict for {pin diodes} $pins {
         set iterm [find_iterm $block $pin]
         set box [$iterm getBBox]
-        set diode [odb::dbInst_create $block $master $prefix$count]
-        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm DIODE] connect [$iterm getNet]
-        incr count
+        for {set index 0} {$index < $diodes} {incr index} {
+            set diode [odb::dbInst_create $block $master $prefix$count]
+            $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect [$iterm getNet]
+            incr count
+        }
     }
     return $count
 }
