@@ -152,6 +152,15 @@ for {set round 1} {1} {incr round} {
     set input $out/7_eco_antenna_edit.odb
 }
 
+# Route continued
+# A route that still has markers after the rounds is routed on once more in a session of its own,
+# as droute_polish.tcl does for the first route.
+if {$markers > 0} {
+    set markers [route_block $out/7_eco_routed.odb $out/7_eco_continued.odb continued]
+    file rename -force $out/7_eco_continued.odb $out/7_eco_routed.odb
+    puts "eco_route: continued route ended with $markers markers"
+}
+
 read_corners $out/7_eco_routed.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
