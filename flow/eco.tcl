@@ -108,9 +108,10 @@ set diode_cells [cell_states $block]
 set diode_pins [net_pins $block]
 set diodes [place_diodes $block $start_antenna_pins ECO_DIODE_]
 legalize_edit $block $diode_cells
+set dropped [drop_far_diodes $block ECO_DIODE_]
 set diode_edited [edited_cells $block $diode_cells]
 lassign [clear_edited_nets $block $diode_edited $diode_pins] diode_nets destroyed
-puts "eco: $diodes diodes at the pins over the antenna ratio, $diode_nets nets to route on their guides"
+puts "eco: $diodes diodes at the pins over the antenna ratio, $dropped of them too far and taken out, $diode_nets nets to route on their guides"
 
 set edited [lsort -unique [concat $edited $diode_edited]]
 set restored [restore_spacers $block $removed_spacers $edited]

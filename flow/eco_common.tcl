@@ -201,6 +201,34 @@ proc place_diodes {block pins prefix} {
     return $count
 }
 
+# Diodes far from their pins
+# A diode that legalization could only place far from its pin is taken out again, since its net would
+# be routed outside its old guides. Run 76's two diodes for u_bank1_peak's read address, placed 707
+# and 715 um away in strip B, left the ECO's route with 15 met1 shorts on those two nets over the macro.
+set diode_reach 20.0
+proc drop_far_diodes {block prefix} {
+    global diode_reach
+    set reach [ord::microns_to_dbu $diode_reach]
+    set dropped 0
+    foreach inst [$block getInsts] {
+        if {![string match $prefix* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach iterm [[[$inst findITerm DIODE] getNet] getITerms] {
+            if {[$iterm getInst] eq $inst || [string match $prefix* [[$iterm getInst] getName]]} continue
+            set pin [$iterm getBBox]
+            set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest ne "" && $nearest <= $reach} continue
+        odb::dbInst_destroy $inst
+        incr dropped
+    }
+    return $dropped
+}
+
 # Legalization of an edit
 # Every cell that the edit left as it was is locked, so that legalization moves only the new and
 # resized cells. Decap and filler cells may abut a tie cell, so its padding is taken off again afterwards.

@@ -117,6 +117,7 @@ proc antenna_round {input output round} {
             set pins [net_pins $block]
             set diodes [place_diodes $block $antenna_pins ECO_DIODE_@ROUND@_]
             legalize_edit $block $cells
+            set diodes [expr {$diodes - [drop_far_diodes $block ECO_DIODE_@ROUND@_]}]
             set edited [edited_cells $block $cells]
             restore_spacers $block $removed_spacers $edited
             check_placement
