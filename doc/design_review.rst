@@ -302,15 +302,19 @@ CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate
 CL-10  strip B's south end at 87% of its row area at   serious   on the overflowing route the global route stage    runs 60 to 62 (run record 21):
        global routing (run 56: 68.8%) after the slew             inserts antenna jumpers only, so that end holds    5,298 router markers after
-       margin, the higher layer C and 626 antenna                77.5%; the ECO places no diodes, because its       iteration 4 with the diodes,
-       diodes; its detailed route does not converge              route did not converge with them (run 70). The     2,309 without them (run 56:
-                                                                 repair's nets from column R's south crossing into  1,573); run 62: 7 markers after
-                                                                 channel 1's unit are to be buffered at the         iteration 12; runs 64 to 67
-                                                                 crossing's strip B end                             (run record 22): 570 to 584
-                                                                                                                    antenna nets with jumpers; runs
-                                                                                                                    68 to 71 (run record 23): the
+       margin, the higher layer C and 626 antenna                77.5%; the ECO places diodes at the pins over the  iteration 4 with the diodes,
+       diodes; its detailed route does not converge              ratio on the detailed route and routes their nets  2,309 without them (run 56:
+                                                                 again on their old guides, and takes out a diode   1,573); run 62: 7 markers after
+                                                                 that legalization put more than 20 um from its     iteration 12; runs 64 to 67
+                                                                 pin. The repair's nets from column R's south       (run record 22): 570 to 584
+                                                                 crossing into channel 1's unit are to be buffered  antenna nets with jumpers; runs
+                                                                 at the crossing's strip B end                      68 to 71 (run record 23): the
                                                                                                                     ECO's route did not converge
                                                                                                                     with diodes or without them;
                                                                                                                     run 72: route continued to no
-                                                                                                                    marker, 576 antenna nets, open
+                                                                                                                    marker, 576 antenna nets; run
+                                                                                                                    76 (run record 24): the ECO's
+                                                                                                                    diodes left 92 antenna nets,
+                                                                                                                    route refused for 15 shorts at
+                                                                                                                    two far diodes, open
 =====  ==============================================  ========  =================================================  ===============================

@@ -12,6 +12,7 @@ The block is not signed off. Each figure on this page names its run. Run 72
 is the best block. It keeps run 60's clean-checkout placement and run 67's
 clock tree and routes, with the detailed route continued until no router
 marker was left, and it was signed off without the ECO (see the README).
+A clean checkout rebuilds it to the byte (run 76).
 The IR drop and clock figures below are run 67's, and run 72's sign-off
 reads the same values. The outline, the pins and the supply straps are
 those read on run 46 (release 1.1), whose floorplan script the later runs
@@ -374,8 +375,11 @@ route's antennas, the slack and electrical checks are open on timing
 measured before any repair on the extracted wires, and the goals check is
 open on the die area. Of the project's own checks, the stage margins check
 fails on endpoints that lost more slack after placement and clock tree
-synthesis than their margins allow. The items that bear on integration are
-these.
+synthesis than their margins allow, because the tree stage copies the clock
+gates after placement. The ECO with antenna diodes and hold repair met hold
+and left 92 antenna nets in run 76, but its stage refused the route for 15
+shorts, so the figures below are still run 72's. The items that bear on
+integration are these.
 
 ========================  =========================================================  ======
 figure                    value                                                      run

@@ -66,7 +66,7 @@ buffers, 26 hold buffers and 26 port repeaters) and resized 220, and 1,397
 nets were to be routed again. All four were stopped:
 
 ==========================  ===========  ==========  ==========  ===========  ===========
-markers after iteration     run 67,      run 68,     run 69,     run 70,      run 71,
+markers after iteration     run 66,      run 68,     run 69,     run 70,      run 71,
                             first route  wires held  wires held  from guides  from guides
 ==========================  ===========  ==========  ==========  ===========  ===========
 0                           28,161       28,353      33,264      43,545       36,705

@@ -81,6 +81,12 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 71   ECO without diodes          ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          23
 72   run 67's route, continued   sign-off, no ECO    +0.070    0.000     -0.020  154         0       30.2%          23
 73   ECO, hold repair only       ECO, refused        +0.070    0.000     +0.039  154         --      30.2%          23
+74   ECO, diodes on new guides   ECO, refused        -0.861    -3.735    -0.213  154         --      30.2%          24
+75   ECO with slew repair        ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          24
+76   clean checkout, 908c62a     ECO, refused        +0.056    0.000     +0.033  154         --      30.2%          24
+77   ECO, diodes on old guides   ECO, refused        +0.059    0.000     +0.037  154         --      30.2%          24
+78   ECO, antenna buffers        ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          24
+79   ECO, larger repair buffers  ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          24
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -185,3 +191,12 @@ and the sign-off of that route with the ECO left out; figures as for run 28.
 Run 73 is ``make eco`` in a copy of run 72's folder on 12 threads, whose
 stage refused its result; its figures are the flow's extraction after the
 ECO, with hold at ff.
+Runs 74 to 79 are in run record 24. Runs 74, 75 and 77 to 79 ran the ECO
+in copies of run 72's folder (12, 8, 6, 4 and 6 threads). All figures of
+these runs are the flow's extraction with hold at ff, after the ECO for runs
+74 and 77, whose stage refused the result, and before it for runs 75, 78 and
+79, which were stopped in the ECO's route. Run 76 is ``make droute`` from a
+clean clone of commit 908c62a on 8 threads, and then ``make signoff`` in the
+same folder at commit eec4e97, which reran only the ECO and what follows it;
+its figures are the flow's extraction after the ECO, which its stage refused,
+so that its final block is run 72's.

@@ -14,18 +14,23 @@ OpenROAD Tcl flow.
 
 **Status: not signed off.** The best block is run 72 (next section), with
 SIGNOFF OPEN on the open list. It is run 67's detailed route, continued in a
-stage of its own until no router marker was left, and the sign-off now
-passes routing, DRC and LVS. Setup is met (+0.070 ns at ss), and so are the
+stage of its own until no router marker was left, and the sign-off passes
+routing, DRC and LVS. Setup is met (+0.070 ns at ss), and so are the
 core_clk insertion (3.018 ns with the SDC's derates) and skew (0.577 ns).
 Open are 576 antenna nets, a hold miss of 0.020 ns on one scan input, 352
-slew misses and 3 capacitance misses at ss, and the die-area goal. Those are
-what the ECO would repair, but on this block the ECO's own route does not
-converge, with diodes or without them (runs 68 to 71, run record 23), so
-run 72 was signed off on its continued route without the ECO. Run 73 left
-the slew repair out of the ECO. Its route came to no marker in 250 s and
-hold was repaired (+0.039 ns at ff on the flow's extraction), but the 50
-routed nets brought 16 more antenna nets, and the stage refused the result
-by its rule.
+slew misses and 3 capacitance misses at ss, the stage margins and the
+die-area goal. A clean checkout rebuilds that block to the byte: run 76,
+`make droute` from a fresh clone on 8 threads, gave run 67's detailed route
+and run 72's continued route with the same checksums. The ECO now places
+diodes at the pins over the antenna ratio and routes their nets on their
+old guides (run record 24). In run 76 it took the antenna nets from 576 to
+92 and met hold (+0.033 ns at ff on the flow's extraction) with setup held,
+but its route ended with 15 shorts on two nets whose diodes legalization had
+put 700 um from their pins, and the stage refused it. Commit eddec4f takes
+such diodes out again, and run 76's `make signoff` runs again from the ECO
+on. The ECO's slew repair, now limited to the failing nets, leaves most
+slew misses, because they are wires that the router took round strip B's
+full parts.
 Three floorplans at the outline frozen at RTL freeze overflowed in global
 routing, the last of them the third floorplan of run 24 (23,829). The
 outline then grew at 1.6 by the steps that the routing demand asks for,
@@ -80,13 +85,13 @@ with its run 72 figure:
 | row | figure |
 |---|---|
 | `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
-| `tae:antenna` | 576 nets over the ratio, after jumpers on the global route; the ECO places no diodes |
-| `tae:slack` | setup met; hold -0.020 ns at tt and -0.017 ns at ff on one endpoint, `scan_in[17]` into a read register of `u_bank1_sample` |
-| `tae:electrical` | 352 slew misses at ss (46 at tt, 17 at ff) and 3 capacitance misses, without the ECO |
-| `stage_margins` | 36, 45 and 0 of the 200 worst endpoints outside the place, tree and global-route margins |
+| `tae:antenna` | 576 nets over the ratio, after jumpers on the global route; the ECO's diodes took them to 92 in run 76, whose route its stage refused for 15 shorts |
+| `tae:slack` | setup met; hold -0.020 ns at tt and -0.017 ns at ff on one endpoint, `scan_in[17]` into a read register of `u_bank1_sample`; the ECO met hold in run 76 (+0.033 ns at ff on the flow's extraction) |
+| `tae:electrical` | 352 slew misses at ss (46 at tt, 17 at ff) and 3 capacitance misses, without the ECO; the ECO's repair of the failing nets left 322 of 328 on the flow's extraction (run 76) |
+| `stage_margins` | 36, 45 and 0 of the 200 worst endpoints outside the place, tree and global-route margins; the worst are clock-gate enables, whose gates the tree stage copies (98 into 557) |
 | `backend_cases` | 13 of 14 bad inputs caught, the stage-margin case cannot be told apart while the plain block fails |
 
-## Runs 58 to 73
+## Runs 58 to 79
 
 Runs 58 to 62 tested the capacitance, slew margin and antenna changes on
 clean clones (run record 21). The antenna repair on the overflowing route
@@ -102,7 +107,14 @@ worked on run 67's route (run record 23). Runs 68 to 71 ran the ECO, with and
 without diodes, with the old wires held and from the guides alone, and none
 of their routes came down. Run 72 continued run 67's route in a session of
 its own, where the router's stubborn-tile passes took the last markers, and
-run 73 ran the ECO with hold repair alone on that route.
+run 73 ran the ECO with hold repair alone on that route. Runs 74 to 79
+put diodes into the ECO on run 72's route (run record 24). On new guides
+from an incremental global route the diode nets came back 49% longer and
+setup fell to -0.86 ns (run 74); on their old guides they came back 2%
+longer. Runs 75 and 77 added the slew repair on the failing nets, run 78
+antenna buffers in front of the pins that need more than four diodes, and
+run 79 larger repair buffers. Run 76 rebuilt the block from a clean
+checkout and ran that ECO, which its stage refused for 15 shorts.
 
 | figure | run 56 | run 62 | run 66 | run 67 | run 72 |
 |---|---|---|---|---|---|
@@ -284,7 +296,8 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit 4ef1892 with an empty HOME, `.ci/run` passed in 254 s.
+fresh clone of commit eec4e97 with an empty HOME, `.ci/run` passed in 359 s,
+with three flow runs beside it.
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
