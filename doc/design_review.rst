@@ -296,7 +296,10 @@ CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers b
                                                                                                                     3.605 ns, 0.501 ns; run 66
                                                                                                                     (relays): 3.024 ns, 0.673 ns;
                                                                                                                     run 67 (clock nets): 3.018 ns,
-                                                                                                                    0.577 ns, met (run record 22)
+                                                                                                                    0.577 ns, met (run record 22);
+                                                                                                                    run 76: the ECO routed one
+                                                                                                                    gated clock net again, skew
+                                                                                                                    1.000 ns (run record 24), open
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate
@@ -314,7 +317,6 @@ CL-10  strip B's south end at 87% of its row area at   serious   on the overflow
                                                                                                                     run 72: route continued to no
                                                                                                                     marker, 576 antenna nets; run
                                                                                                                     76 (run record 24): the ECO's
-                                                                                                                    diodes left 92 antenna nets,
-                                                                                                                    route refused for 15 shorts at
-                                                                                                                    two far diodes, open
+                                                                                                                    diodes left 119 antenna nets on
+                                                                                                                    a clean route, open
 =====  ==============================================  ========  =================================================  ===============================

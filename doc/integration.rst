@@ -12,7 +12,8 @@ The block is not signed off. Each figure on this page names its run. Run 72
 is the best block. It keeps run 60's clean-checkout placement and run 67's
 clock tree and routes, with the detailed route continued until no router
 marker was left, and it was signed off without the ECO (see the README).
-A clean checkout rebuilds it to the byte (run 76).
+A clean checkout rebuilds it to the byte, and run 76 is that rebuild with
+the ECO, whose figures are under Open items.
 The IR drop and clock figures below are run 67's, and run 72's sign-off
 reads the same values. The outline, the pins and the supply straps are
 those read on run 46 (release 1.1), whose floorplan script the later runs
@@ -367,32 +368,35 @@ So the IR drop figures above, and the paths that start or end at a macro pin
 Open items
 ----------
 
-With the open list brought to run 72's figures, the sign-off of its database
-is open rather than failed (see the README). Run 72 is run 67's detailed
-route, routed on until no router marker was left, and it was signed off
-without the ECO. Routing, DRC and LVS pass. The antenna check is open on the
-route's antennas, the slack and electrical checks are open on timing
-measured before any repair on the extracted wires, and the goals check is
-open on the die area. Of the project's own checks, the stage margins check
-fails on endpoints that lost more slack after placement and clock tree
-synthesis than their margins allow, because the tree stage copies the clock
-gates after placement. The ECO with antenna diodes and hold repair met hold
-and left 92 antenna nets in run 76, but its stage refused the route for 15
-shorts, so the figures below are still run 72's. The items that bear on
-integration are these.
+Run 76 is the latest block, built by make from a clean checkout with its
+ECO, which repaired hold and placed antenna diodes. With the open list
+brought to its figures, its sign-off is open rather than failed (see the
+README). Routing, DRC and LVS pass, and setup and hold are met. The antenna
+check is open on long met4 wires that would need more than four diodes, the
+electrical check on wires that the router took round strip B's full parts,
+the clocks check on one clock net that the ECO routed again the long way
+round, and the goals check on the die area. Of the project's own checks, the
+clock check fails on skew from that same net, and the stage margins check
+fails on clock-gate enables, whose gates the tree stage copies after
+placement. Run 72, the same route without the ECO, met the clock targets but
+had 576 antenna nets and one hold miss. The items that bear on integration
+are these.
 
 ========================  =========================================================  ======
 figure                    value                                                      run
 ========================  =========================================================  ======
-setup                     +0.070 ns at ss, met                                       72
-hold                      -0.020 ns at tt and -0.017 ns at ff, 1 endpoint, from      72
-                          ``scan_in[17]`` into ``u_bank1_sample``'s read register
-slew and capacitance      352 pins over 0.75 ns at ss (up to 2.98 ns), 46 at tt and  72
-                          17 at ff, and 3 capacitance misses at ss
-route                     no detailed-route markers, no DRC markers, no shorts in    72
-                          LVS; global-route overflow of 187 after repair (run 67)
-antenna                   576 nets over an antenna rule                              72
-die area                  3,556,356 um2 against the goal of 3,192,024 um2            72
+setup                     +0.061 ns at ss, met                                       76
+hold                      +0.036 ns at ff and +0.049 ns at tt, met                   76
+slew and capacitance      338 pins over 0.75 ns at ss (up to 6.96 ns at an SRAM      76
+                          read address), 75 at tt and 54 at ff, and 19
+                          capacitance misses at ss
+clock                     553.8 ps of slew at tt on 5 ``trig_count`` register        76
+                          clock pins, core_clk port skew 0.670 ns, core_clk skew
+                          1.000 ns with the SDC's derates
+route                     no detailed-route markers, no DRC markers, LVS clean;      76
+                          global-route overflow of 187 after repair (run 67)
+antenna                   119 nets over an antenna rule                              76
+die area                  3,556,356 um2 against the goal of 3,192,024 um2            76
 ========================  =========================================================  ======
 
 Output slew was last listed separately on run 52 (up to 1.60 ns at ss on 82

@@ -158,8 +158,87 @@ where there are no rows, and legalization had put their diodes 707 and 715
 um away in strip B, outside the nets' old guides. The stage refused the
 route, so run 76's final block is run 72's. Its sign-off was stopped, since
 that block had been signed off as run 72. Commit eddec4f takes out again any
-diode that legalization placed more than 20 um from its pin, and
-``make signoff THREADS=14`` runs again in the same folder from the ECO on.
+diode that legalization placed more than 20 um from its pin.
+
+With the clone at commit eddec4f, ``make signoff THREADS=14`` ran again in
+the same folder from the ECO on. The edit took 46 of the 757 diodes out
+again and routed 542 nets on their old guides, and every route ended clean:
+
+=====  =================  ===================  ======
+route  markers after      antenna nets after   diodes
+       iterations 1 and
+       5, iterations run
+=====  =================  ===================  ======
+1      6,506 / 165, 11    205                  245
+2      1,600 / 25, 6      134                  143
+3      879 / 33, 5        119                  --
+=====  =================  ===================  ======
+
+::
+
+    eco_route: route 3 ended with 0 markers
+    eco_route: 0 markers, 537 violations extracted against 289 on the repair's estimate
+
+The second session took 2,464 s. The two far diodes alone had kept the
+routes of runs 76 and 77 from ending clean: all of their last 15 and 26
+markers lay on those two nets. Run 74's last 28, on new guides, lay on three
+nets of channel 1's acquisition unit. The stage took the result, with 119
+antenna nets against 576. On the flow's extraction setup is +0.061 ns at ss
+and hold +0.146 ns at ss and +0.036 ns at ff, and 305 pins stand over the
+SDC's slew limit at ss (328 before) and 19 over a capacitance limit (3
+before). The sign-off then ran on
+the final block. With the open list of run 72 it ended
+
+::
+
+    SIGNOFF FAIL tae (not signed off): 24 passed; failed: slack, clocks; open: antenna, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+Slack failed only because its open row no longer had anything to hold, so
+the row was taken out: setup is +0.061 ns at ss and hold +0.036 ns at ff and
++0.049 ns at tt. DRC and LVS pass. The clocks fail where run 72 passed. The
+clock net ``u_sequencer/flag_clk_5``, from a clock-gate copy to five
+``trig_count`` port registers, was 141 um long and is now 1,019 um, because
+the slew repair resized ``trig_count[24]_reg`` and legalization moved it 84
+um up, and the net was routed again on a new guide. Its pins see 553.8 ps of
+slew at tt against 150, and the core_clk port registers 0.670 ns of skew
+against 0.5. The slew repair also made the read addresses of
+``u_bank3_sample`` worse, up to 6.956 ns at ss, so that the slew misses stand
+at 338, 75 and 54 at ss, tt and ff (352, 46 and 17 in run 72), with 19
+capacitance misses (3).
+
+=====================================  ==============  ==============
+figure                                 run 72          run 76
+=====================================  ==============  ==============
+router markers / DRC / LVS             0 / 0 / pass    0 / 0 / pass
+antenna nets                           576             119
+setup WNS at ss (ns)                   +0.070          +0.061
+hold WNS, worst corner (ns)            -0.020 (tt)     +0.036 (ff)
+slew misses at ss / tt / ff            352 / 46 / 17   338 / 75 / 54
+capacitance misses at ss               3               19
+clock slew at tt (ps)                  145.6           553.8
+core_clk port skew (ns)                0.189           0.670
+static IR drop, worse rail             0.69%           0.70%
+placed cells                           34,165          35,317
+=====================================  ==============  ==============
+
+With the open list brought to these figures, the slack row out and a clocks
+row in, the sign-off with ``--record`` gives
+
+::
+
+    SIGNOFF OPEN tae (not signed off): 24 passed; open: antenna, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Of our own checks, the floorplan check, correlation (met4 C at -6.7% the
+largest), the four-state check and the scan shift through all 18 chains
+pass. The clock check fails on the same net, with core_clk insertion 3.443
+ns and skew 1.000 ns over 5,631 sinks, and the stage margins fail with 36,
+44 and 0 of the 200 worst endpoints outside. The views check passes at all
+four modes and corners, and the backend bad inputs catch 13 of 14.
+
+So the ECO closes hold and most antenna nets, and its slew repair breaks a
+clock net and a few read addresses. Every net that the edit touches and that
+existed before should keep its old guides, as the diode nets now do, and the
+slew repair should leave the port registers' size and place alone.
 
 Slew misses
 -----------

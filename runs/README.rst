@@ -83,7 +83,7 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 73   ECO, hold repair only       ECO, refused        +0.070    0.000     +0.039  154         --      30.2%          23
 74   ECO, diodes on new guides   ECO, refused        -0.861    -3.735    -0.213  154         --      30.2%          24
 75   ECO with slew repair        ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          24
-76   clean checkout, 908c62a     ECO, refused        +0.056    0.000     +0.033  154         --      30.2%          24
+76   clean checkout, eddec4f     sign-off            +0.061    0.000     +0.036  154         0       30.2%          24
 77   ECO, diodes on old guides   ECO, refused        +0.059    0.000     +0.037  154         --      30.2%          24
 78   ECO, antenna buffers        ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          24
 79   ECO, larger repair buffers  ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          24
@@ -197,6 +197,6 @@ these runs are the flow's extraction with hold at ff, after the ECO for runs
 74 and 77, whose stage refused the result, and before it for runs 75, 78 and
 79, which were stopped in the ECO's route. Run 76 is ``make droute`` from a
 clean clone of commit 908c62a on 8 threads, and then ``make signoff`` in the
-same folder at commit eec4e97, which reran only the ECO and what follows it;
-its figures are the flow's extraction after the ECO, which its stage refused,
-so that its final block is run 72's.
+same folder at commit eddec4f on 14 threads, which reran only the ECO and
+what follows it (a first try at commit eec4e97 had its ECO refused); figures
+as for run 28.

@@ -12,25 +12,20 @@ OpenROAD Tcl flow.
 
 ![placed cell density of run 67, column R with units in its gaps, column U in pairs](runs/22_run67_placement_density.png)
 
-**Status: not signed off.** The best block is run 72 (next section), with
-SIGNOFF OPEN on the open list. It is run 67's detailed route, continued in a
-stage of its own until no router marker was left, and the sign-off passes
-routing, DRC and LVS. Setup is met (+0.070 ns at ss), and so are the
-core_clk insertion (3.018 ns with the SDC's derates) and skew (0.577 ns).
-Open are 576 antenna nets, a hold miss of 0.020 ns on one scan input, 352
-slew misses and 3 capacitance misses at ss, the stage margins and the
-die-area goal. A clean checkout rebuilds that block to the byte: run 76,
-`make droute` from a fresh clone on 8 threads, gave run 67's detailed route
-and run 72's continued route with the same checksums. The ECO now places
-diodes at the pins over the antenna ratio and routes their nets on their
-old guides (run record 24). In run 76 it took the antenna nets from 576 to
-92 and met hold (+0.033 ns at ff on the flow's extraction) with setup held,
-but its route ended with 15 shorts on two nets whose diodes legalization had
-put 700 um from their pins, and the stage refused it. Commit eddec4f takes
-such diodes out again, and run 76's `make signoff` runs again from the ECO
-on. The ECO's slew repair, now limited to the failing nets, leaves most
-slew misses, because they are wires that the router took round strip B's
-full parts.
+**Status: not signed off.** The latest block is run 76, `make signoff`
+from a clean checkout (next section). With its open list the sign-off gives
+SIGNOFF OPEN on antenna, electrical, clocks and the die-area goal. Setup and
+hold are met (+0.061 ns at ss, +0.036 ns at ff), routing, DRC and LVS pass,
+and the ECO's diodes took the antenna nets from 576 to 119. But the ECO's
+slew repair moved a port register, and the clock net to it was routed again
+the long way round: five `trig_count` registers see 553.8 ps of clock slew
+at tt, and core_clk skew is 1.000 ns against 0.6 ns. Run 72 (same
+placement, tree and route, without the ECO) met the clock targets but had
+576 antenna nets and a hold miss of 0.020 ns. Open on both are the slew and
+capacitance misses, which are wires that the router took round strip B's
+full parts, the stage margins and the die-area goal. A clean checkout
+rebuilds the route to the byte: run 76 gave run 67's detailed route and run
+72's continued route with the same checksums.
 Three floorplans at the outline frozen at RTL freeze overflowed in global
 routing, the last of them the third floorplan of run 24 (23,829). The
 outline then grew at 1.6 by the steps that the routing demand asks for,
@@ -57,7 +52,44 @@ input, slew and capacitance, the stage margins and the die-area goal.
 The hand-off views of run 72 build and pass their own check at every mode
 and corner.
 
-## Run 72, the best block
+## Run 76, from a clean checkout
+
+Run 76 is `make droute THREADS=8` in a fresh clone of commit 908c62a with an
+empty HOME, then `make signoff THREADS=14` in the same folder at commit
+eddec4f, which reran only the ECO and the stages after it, since the content
+of every earlier stage's inputs was unchanged (run record 24). Its ECO
+repaired hold and the slew of the failing nets and placed 711 diodes at the
+pins over the antenna ratio, and 388 more in two antenna rounds. Its three
+routes each ended with no marker.
+With the open list brought to its figures the sign-off with `--record`,
+which wrote `runs/signoff.csv`, gives
+
+```
+SIGNOFF OPEN tae (not signed off): 24 passed; open: antenna, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+```
+
+The `--release` form was not run. Of our own checks the floorplan check,
+correlation (met4 C at -6.7% the largest), the four-state check (64 of 64)
+and the scan shift through all 18 chains pass. The clock check fails on
+skew (1.000 ns), and the stage margins fail with 36, 44 and 0 of the 200
+worst endpoints outside. The views check passes at all four modes and
+corners, and the backend bad inputs catch 13 of 14, the stage-margin case
+not, while the plain block fails that check. `make signoff` itself exits
+with an error, since the sign-off in it still had run 72's open list and
+failed on the slack row that no longer held anything and on the new clock
+misses.
+
+| row | figure |
+|---|---|
+| `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
+| `tae:antenna` | 119 nets over the ratio, long met4 wires into small gates that would need more than four diodes each |
+| `tae:electrical` | 338 slew misses at ss (75 at tt, 54 at ff) and 19 capacitance misses |
+| `tae:clocks` | 553.8 ps of clock slew at tt on 5 pins, core_clk port skew 0.670 ns, on one clock net that the ECO routed again |
+| `clock_tree` | core_clk skew 1.000 ns against 0.6 ns, insertion 3.443 ns, from the same net |
+| `stage_margins` | 36, 44 and 0 of the 200 worst endpoints outside the place, tree and global-route margins |
+| `backend_cases` | 13 of 14 bad inputs caught, the stage-margin case cannot be told apart while the plain block fails |
+
+## Run 72
 
 Run 72 is not a release. It is `make droute` on 14 threads in a copy of run
 67's folder, which ran only the new stage `droute_polish` (commit 42b60e8)
@@ -79,8 +111,8 @@ sign-off with `--record`, which wrote `runs/signoff.csv`, gives
 SIGNOFF OPEN tae (not signed off): 24 passed; open: antenna, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
-The `--release` form was not run on it. Every open row of `signoff/pending`,
-with its run 72 figure:
+The `--release` form was not run on it. The open rows of its sign-off, with
+their run 72 figures:
 
 | row | figure |
 |---|---|
@@ -114,18 +146,20 @@ setup fell to -0.86 ns (run 74); on their old guides they came back 2%
 longer. Runs 75 and 77 added the slew repair on the failing nets, run 78
 antenna buffers in front of the pins that need more than four diodes, and
 run 79 larger repair buffers. Run 76 rebuilt the block from a clean
-checkout and ran that ECO, which its stage refused for 15 shorts.
+checkout. Its first ECO was refused for 15 shorts at two diodes that stood
+700 um from their pins, and its second, with such diodes taken out, routed
+clean.
 
-| figure | run 56 | run 62 | run 66 | run 67 | run 72 |
-|---|---|---|---|---|---|
-| setup WNS at ss, final (ns) | -0.513 | -0.083 | -0.001 | +0.070 | +0.070 |
-| hold WNS, worst corner (ns) | +0.040 | -0.002 | +0.022 | -0.020 | -0.020 |
-| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.024 / 0.673 | 3.018 / 0.577 | 3.018 / 0.577 |
-| clock slew at tt (ps) | 146.9 | 143.2 | 156.5 | 145.6 | 145.6 |
-| global route overflow before / after repair | 118 / 188 | 215 / 285 | 202 / 190 | 154 / 187 | 154 / 187 |
-| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 19 / 7 / 4 | 35 / 4 / 7 | 0 / 0 / 0 |
-| slew misses at ss | 2,259 | 352 | 333 | 349 | 352 |
-| antenna nets | 701 | 699 | 570 | 576 | 576 |
+| figure | run 56 | run 62 | run 66 | run 67 | run 72 | run 76 |
+|---|---|---|---|---|---|---|
+| setup WNS at ss, final (ns) | -0.513 | -0.083 | -0.001 | +0.070 | +0.070 | +0.061 |
+| hold WNS, worst corner (ns) | +0.040 | -0.002 | +0.022 | -0.020 | -0.020 | +0.036 |
+| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.024 / 0.673 | 3.018 / 0.577 | 3.018 / 0.577 | 3.443 / 1.000 |
+| clock slew at tt (ps) | 146.9 | 143.2 | 156.5 | 145.6 | 145.6 | 553.8 |
+| global route overflow before / after repair | 118 / 188 | 215 / 285 | 202 / 190 | 154 / 187 | 154 / 187 | 154 / 187 |
+| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 19 / 7 / 4 | 35 / 4 / 7 | 0 / 0 / 0 | 0 / 0 / 0 |
+| slew misses at ss | 2,259 | 352 | 333 | 349 | 352 | 338 |
+| antenna nets | 701 | 699 | 570 | 576 | 576 | 119 |
 
 ## Release 1.2
 
@@ -174,35 +208,33 @@ at ss. Its figures stay in run record 16 and in the run table.
 
 ## Targets and results
 
-Run 72 is the best block above. Figures are the sign-off's on the extracted
-final block unless noted. It was signed off on its continued detailed route
-without the ECO, so slack and electrical figures are those before any repair
-on the extracted wires. Its placement, tree and global route are run 60's and
-run 67's.
+Run 76 is the latest block above, and figures are its sign-off's on the
+extracted final block unless noted. Its placement is run 60's, and its tree,
+global route and detailed route are run 67's, rebuilt to the byte.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample rate per channel | 640 MS/s, every cycle | 640 | run 72, bench `test=workload` |
-| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 72, bench `test=workload` |
-| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 72, bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.51 ns, after the tree +0.26 ns, after global routing -0.32 ns; final +0.070 ns | runs 60, 67 and 72 |
-| hold | 0.05 ns uncertainty, every corner | final -0.020 ns at tt and -0.017 ns at ff (1 endpoint, `scan_in[17]` into a read register of `u_bank1_sample`) | run 72 |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.018 ns, 0.577 ns over 5,631 registers and macros | run 72, `scripts/clock_tree.tcl` |
-| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | 0.287 ns at worst over the three clocks | run 72, sign-off |
-| clock slew | 150 ps at tt | 145.6 ps | run 72, sign-off |
-| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 72 |
-| starting utilization | 46% at RTL freeze | 30.2% of 314,708 um2 on the grown outline | run 72 |
-| placed cells | about 38,000 | 34,165 with taps (16 lanes) | run 72, sign-off |
-| global route overflow | none | 154 before repair, 187 after | run 67 (run 72's global route) |
-| detailed route | no violations | no router markers, no DRC markers, no shorts; 576 antenna nets | run 72, sign-off |
-| static IR drop | 3% per rail | 0.69% (12.3 mV) | run 72, sign-off |
-| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.8% | run 72, `scripts/correlation.tcl` |
-| stage margins, 200 worst endpoints | within each stage's margin | 36, 45 and 0 outside (place, tree, global route) | run 72, `scripts/stage_margins.tcl` |
-| coverage, lines and branches | 90% | 99.8%, 98.8% | run 72, sign-off `coverage` |
-| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 72, sign-off `mutants` |
-| no control output unknown after each reset | all | 64 of 64 checks | run 72, `scripts/four_state.sh` |
-| scan shift through every chain | 18 chains | 18 of 18 on run 72's final netlist | run 72, `scripts/scan_shift.sh` |
-| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 72, `scripts/check_views.tcl` |
+| sample rate per channel | 640 MS/s, every cycle | 640 | run 76, bench `test=workload` |
+| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 76, bench `test=workload` |
+| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 76, bench `test=workload` |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.51 ns, after the tree +0.26 ns, after global routing -0.32 ns; final +0.061 ns | runs 60, 67 and 76 |
+| hold | 0.05 ns uncertainty, every corner | +0.036 ns at ff, +0.049 ns at tt | run 76 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.443 ns, 1.000 ns over 5,631 registers and macros, missed (run 72: 3.018 ns, 0.577 ns) | run 76, `scripts/clock_tree.tcl` |
+| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | core_clk 0.670 ns on 5 of 378, missed (run 72: 0.189 ns) | run 76, sign-off |
+| clock slew | 150 ps at tt | 553.8 ps on 5 pins, missed (run 72: 145.6 ps) | run 76, sign-off |
+| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 76 |
+| starting utilization | 46% at RTL freeze | 30.2% of 314,708 um2 on the grown outline | run 76 |
+| placed cells | about 38,000 | 35,317 with taps (16 lanes) | run 76, sign-off |
+| global route overflow | none | 154 before repair, 187 after | run 76 (run 67's global route) |
+| detailed route | no violations | no router markers, no DRC markers, LVS clean; 119 antenna nets | run 76, sign-off |
+| static IR drop | 3% per rail | 0.70% (12.6 mV) | run 76, sign-off |
+| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.7% | run 76, `scripts/correlation.tcl` |
+| stage margins, 200 worst endpoints | within each stage's margin | 36, 44 and 0 outside (place, tree, global route) | run 76, `scripts/stage_margins.tcl` |
+| coverage, lines and branches | 90% | 99.8%, 98.8% | run 76, sign-off `coverage` |
+| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 76, sign-off `mutants` |
+| no control output unknown after each reset | all | 64 of 64 checks | run 76, `scripts/four_state.sh` |
+| scan shift through every chain | 18 chains | 18 of 18 on run 76's final netlist | run 76, `scripts/scan_shift.sh` |
+| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 76, `scripts/check_views.tcl` |
 
 ## RTL freeze
 
