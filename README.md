@@ -26,6 +26,7 @@ capacitance misses, which are wires that the router took round strip B's
 full parts, the stage margins and the die-area goal. A clean checkout
 rebuilds the route to the byte: run 76 gave run 67's detailed route and run
 72's continued route with the same checksums.
+
 Three floorplans at the outline frozen at RTL freeze overflowed in global
 routing, the last of them the third floorplan of run 24 (23,829). The
 outline then grew at 1.6 by the steps that the routing demand asks for,
@@ -38,19 +39,19 @@ sequencer path and the and2_0 as a don't-use cell
 with lead drivers and relays at column R's crossings, made the trunk's own
 nets clock nets, legalized the axi_clk delay cells as they go in, and
 repaired antennas by jumpers on the overflowing global route
-(runs/22_clock_root_antennas_eco.rst). The open items and their figures are
-in `signoff/pending`, and run 72's recorded figures in `runs/signoff.csv`,
-which the sign-off command writes.
+(runs/22_clock_root_antennas_eco.rst), and runs 74 to 79 put antenna diodes
+into the ECO (runs/24_eco_antennas.rst). The open items and their figures
+are in `signoff/pending`, and run 76's recorded figures in
+`runs/signoff.csv`, which the sign-off command writes.
 
-What is closed on run 72: the RTL passes its testbench (the two preloaded
-runs included), coverage and mutants; setup; routing, DRC and LVS; port
-registers, core_clk insertion and skew, and clock slew at tt (145.6 ps);
-static IR drop is 0.69%; the correlation of the flow's wire R and C with
+What is closed on run 76: the RTL passes its testbench (the two preloaded
+runs included), coverage and mutants; setup and hold; routing, DRC and LVS;
+static IR drop is 0.70%; the correlation of the flow's wire R and C with
 OpenRCX; scan shifts through all 18 chains of the final netlist, and the
-four-state reset check passes. What is open: antennas, hold on one scan
-input, slew and capacitance, the stage margins and the die-area goal.
-The hand-off views of run 72 build and pass their own check at every mode
-and corner.
+four-state reset check passes. What is open: 119 antenna nets, slew and
+capacitance, the clock slew, port skew and skew on one rerouted clock net,
+the stage margins and the die-area goal. The hand-off views of run 76 build
+and pass their own check at every mode and corner.
 
 ## Run 76, from a clean checkout
 
@@ -328,8 +329,7 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit eec4e97 with an empty HOME, `.ci/run` passed in 359 s,
-with three flow runs beside it.
+fresh clone of commit 4fcf720 with an empty HOME, `.ci/run` passed in 320 s.
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
