@@ -58,6 +58,24 @@ set cells [cell_states $block]
 set pins [net_pins $block]
 global_route -start_incremental
 
+# Clock sinks
+# Both repairs leave every cell on a clock net as it is. In run 76 the slew repair resized a
+# trig_count port register, legalization moved it 84 um, and its clock net came back 1,019 um long
+# where it had been 141 um, which broke the clock slew, the port skew and the skew target.
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+            break
+        }
+    }
+}
+puts "eco: [llength $held_cells] cells on clock nets held"
+
 # Slew and capacitance repair
 # Only the nets over the SDC's slew limit or a capacitance or fanout limit are repaired, and every
 # other signal net is held. On run 72's extracted block 145 din0 nets in strip B stood over the
@@ -82,6 +100,7 @@ puts "eco: [dict size $electrical_nets] nets with electrical misses repaired"
 # about them. A small setup margin, since these are the parasitics that finish reports.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $held_cells { $inst setDoNotTouch 0 }
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]
 
 # New and resized cells legal
