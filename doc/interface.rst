@@ -66,11 +66,13 @@ Trigger qualifiers
 ------------------
 
 Each channel compares every valid sample s with its two levels, ``HI`` and
-``LO`` (register ``LEVEL``). The sample is above when s >= HI and below when
-s <= LO. The hysteresis state h goes to 1 on an above sample, to 0 on a below
-sample that is not also above, and otherwise keeps its value. It starts at 0
-after reset. In the definitions below, "the previous sample" is the last valid
-sample before, which may lie in an earlier word.
+``LO`` (register ``LEVEL``). Each sample is judged with the levels in force for
+its own word. The sample is above when s >= HI and below when s <= LO. The
+hysteresis state h goes to 1 on an above sample, to 0 on a below sample that
+is not also above, and otherwise keeps its value. It starts at 0 after reset.
+The first valid sample after reset follows an h of 0 and is never a RUNT. In
+the definitions below, "the previous sample" is the last valid sample before,
+which may lie in an earlier word.
 
 There is a rising edge at sample i when h(i) = 1 and h of the previous sample
 is 0, and a falling edge when h goes from 1 to 0. The run length at an edge is
@@ -146,7 +148,8 @@ latency of 8 cycles.
 No trigger is accepted between a trigger and the end of its interpolation, nor
 while ``DELAY`` counts. The holdoff counter starts at ``trig_flag``, and no
 record is armed until ``HOLDOFF`` cycles have passed since the last
-``trig_flag``.
+``trig_flag``. Like the other arming conditions, the holdoff is judged on the
+core's pipeline (see Acquisition).
 
 Trigger time
 ------------
@@ -183,9 +186,13 @@ A record is armed by writing ``CMD.ARM``, or automatically after each record
 has been read out when ``CTRL.AUTO_REARM`` is set. Arming completes when the
 core is idle, the readout is out of reset and holds no banks, the interpolator
 is idle and the holdoff has run out. The record then starts with a whole word
-w_a, and its first sample s_arm = 8 w_a is given in ``REC_START``. Arming takes
-``DECIMATION``, ``PRETRIG``, ``EVENT_COUNT`` and ``DELAY``. Writes to them
-during a record act at the next arm.
+w_a, and its first sample s_arm = 8 w_a is given in ``REC_START``. The core
+judges the arming conditions on its pipeline, so w_a can be a word captured up
+to 6 cycles before the last of them holds at the pins, and arming completes
+within 16 cycles of its last condition (for an ``ARM`` write, of its
+handshake). Arming takes ``DECIMATION``, ``PRETRIG``, ``EVENT_COUNT`` and
+``DELAY`` as it begins (``STATUS`` state 1), and writes after that act at the
+next arm.
 
 With decimation D (2 to 65,536) and pre-trigger depth P (0 to 511 words), each
 channel records:
@@ -215,7 +222,8 @@ so words 0 to 2 + 509 = 511 are written and the record starts at address 0.
 ``CMD.FLUSH`` discards the record. Before hand-over the channels stop at once.
 After it, the readout ends its stream (see Readout) and returns the banks.
 Either way the core re-arms only when the banks are back, and only if
-``CMD.ARM`` is written with the flush or ``CTRL.AUTO_REARM`` is set.
+``CMD.ARM`` is written with the flush or ``CTRL.AUTO_REARM`` is set. A flush
+clears a pending arm.
 
 Readout
 -------
@@ -223,13 +231,15 @@ Readout
 A complete record is streamed on the readout port, oldest word first: channel
 0's sample bank (512 words from address k_s - P), then channel 0's peak bank
 (512 words from k_p - P) if D is 4 or more, then channel 1 and so on, 4,096
-words in all (2,048 for D below 4). ``rd_last`` marks the final word.
+words in all (2,048 for D below 4). ``rd_last`` marks the final word. The
+first beat is presented within 32 cycles of the capture of the record's last
+sample word, or of the end of the stream before it.
 
 The port follows the usual valid/ready rules. A beat transfers at a rising
 ``rd_clk`` edge where ``rd_valid`` and ``rd_ready`` are both high. Once
 ``rd_valid`` is high, it and ``rd_data``, ``rd_last`` and ``rd_abort`` hold
 until the beat transfers. While ``rd_ready`` stays high, the readout presents
-one beat every ``rd_clk`` cycle after the first.
+one beat every ``rd_clk`` cycle after the first, also right after a stall.
 
 A record that ends early ends with one abort beat: ``rd_valid``, ``rd_last``
 and ``rd_abort`` high and ``rd_data`` zero. It follows a flush or a core reset
@@ -248,13 +258,16 @@ readout. Any reset of the core or the readout discards the record in flight.
 reset             effect                                                        minimum low
 ================  ============================================================  ===========
 ``rst_n``         registers go to reset values, triggers and records stop, and  100 ns
-                  the timebase restarts at word 0. The readout ends a stream
-                  in progress with an abort beat, and the AXI slave refuses
-                  new transfers (``awready``, ``wready``, ``arready`` low)
-                  until the core is out of reset.
+                  the timebase restarts at word 0. ``trig_count`` and
+                  ``trig_time`` go to 0. The readout ends a stream in progress
+                  with an abort beat, and the AXI slave refuses new transfers
+                  (``awready``, ``wready``, ``arready`` low) until the core is
+                  out of reset.
 ``axi_aresetn``   the AXI slave's outputs go low and it drops a transfer in     100 ns
                   progress. The core keeps its registers and records, and no
-                  register changes because of the reset.
+                  register changes because of the reset. A transfer accepted
+                  before ``axi_aresetn`` falls still acts on the core, and
+                  gets no response.
 ``rd_rst_n``      the readout stops with ``rd_valid`` low. The core discards a  100 ns
                   record being filled or held and arms again only after the
                   readout is out of reset.
@@ -277,9 +290,10 @@ data, in either order or together. Each register is a 32-bit word, and address
 bits 1 and 0 are ignored. Writes must use all four byte lanes, and a write with
 ``wstrb`` other than 0xF changes nothing and gets SLVERR. All other transfers
 get OKAY. Reads of an unused address return 0, and writes to one or to a
-read-only register are ignored. When a write and a read are pending together,
-the write is served first, so a read of the same address returns the new value.
-Each transfer acts on the core exactly once.
+read-only register are ignored. When a write and a read are presented in the
+same cycle, the write is served first, so a read of the same address returns
+the new value. A read presented alone to an idle slave in an earlier cycle goes
+first. Each transfer acts on the core exactly once.
 
 =======  ===================  ====  =========================================================  =====
 offset   register             kind  fields                                                     reset
@@ -323,44 +337,73 @@ offset   register          kind  fields                                        r
 
 Each 40- or 44-bit value is read LO first. The HI register then returns the
 upper bits of the same value, latched by the LO read, and a value that changes
-between the two reads is not torn. Fields not listed read 0. Registers not
-marked otherwise reset to 0.
+between the two reads is not torn. Fields not listed read 0 and ignore writes.
+Registers not marked otherwise reset to 0.
 
 ``STATUS`` state codes are 0 idle, 1 arming, 2 pre-trigger fill, 3 armed, 4
-delay, 5 post-trigger fill, 6 held by the readout and 7 returning. ``EVENTS``
-bits are set by the core and cleared by a read of the register. An event in
-the same cycle as the clearing read stays set for the next read. A trigger is
-accepted, for ``EVENTS`` and ``STATUS``, at its ``trig_flag``.
+delay, 5 post-trigger fill, 6 held by the readout and 7 returning. ``STATUS``
+shows the core's state, which follows the words it judges by up to 8 cycles.
+Every record held by the readout passes through 7, discarded ones too, and
+arming passes through 0 with bit 4 set. ``EVENTS`` bits are set by the core and
+cleared by a read of the register. Writes to it are ignored. An event in the
+same cycle as the clearing read stays set for the next read. A trigger is
+accepted, for ``EVENTS`` and ``STATUS``, at its ``trig_flag``. ``REC_TRIGGER``,
+``TRIG_COUNT`` and ``TRIG_SOURCE`` change only with ``trig_flag``.
 
 Where requests meet
 -------------------
 
-================================================  =============================================
-case                                              outcome
-================================================  =============================================
-``LEVEL``, ``QUAL``, ``WIDTH_*`` or ``SEQ``       acts on the words compared from at most 8
-written while a record is armed                   cycles after the write response. Words in
-                                                  between may use either value (order free)
-``ARM`` during a record or readout                stays pending and arms once the banks are
-                                                  back
-``ARM`` and ``FLUSH`` in one write                flush first, then arm
-``FLUSH`` while idle                              clears a pending arm and has no other effect
-``FLUSH`` before hand-over                        record discarded at once, ``EVENTS[2]``
-``FLUSH`` while the readout holds the banks       abort beat, banks returned, ``EVENTS[2]``
-``FLUSH`` after the stream's last beat            no abort beat, and ``EVENTS[2]`` is not set
-trigger event during ``DELAY`` or interpolation   not seen, and not counted
-``CMD`` write while the core is in reset          refused, and the write waits for ``awready``
-``HOLDOFF`` written while the holdoff counts      acts from the next ``trig_flag``
-``FLUSH`` while ``DELAY`` counts                  the trigger is dropped, with no ``trig_flag``
-                                                  and no ``trig_time_valid``
-``FLUSH`` after ``trig_flag``, before             ``trig_time_valid`` still comes, and the
-``trig_time_valid``                               record is discarded
-``FLUSH`` or ``rst_n`` while the readout streams  up to 4 more data beats may transfer before
-with ``rd_ready`` high                            the abort beat (order free)
-``FLUSH`` within 8 cycles of the last beat        either no abort beat and the record ends
-                                                  normally, or the abort rules above apply.
-                                                  ``EVENTS`` bit 2 may be set either way (order
-                                                  free)
-record discarded by ``rd_rst_n``                  re-armed once the readout is out of reset, if
-                                                  ``AUTO_REARM`` is set or ``ARM`` pending
-================================================  =============================================
++--------------------------------------------------+-----------------------------------------------+
+| case                                             | outcome                                       |
++==================================================+===============================================+
+| ``LEVEL``, ``QUAL``, ``WIDTH_*`` or ``SEQ``      | acts on the words compared from at most 8     |
+| written while a record is armed                  | cycles after the write response. Words in     |
+|                                                  | between may use either value (order free).    |
+|                                                  | It may act on words captured from 4 cycles    |
+|                                                  | before the write's handshake                  |
++--------------------------------------------------+-----------------------------------------------+
+| ``ARM`` while arming, during a record or readout | stays pending and arms once the banks are     |
+|                                                  | back                                          |
++--------------------------------------------------+-----------------------------------------------+
+| ``ARM`` and ``FLUSH`` in one write               | flush first, then arm                         |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` while idle                             | clears a pending arm and has no other effect  |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` while arming                           | the arm is cancelled, and ``EVENTS[2]`` is    |
+|                                                  | not set                                       |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` before hand-over                       | record discarded at once, ``EVENTS[2]``       |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` while the readout holds the banks      | abort beat, banks returned, ``EVENTS[2]``     |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` after the stream's last beat           | no abort beat, and ``EVENTS[2]`` is not set   |
++--------------------------------------------------+-----------------------------------------------+
+| trigger event during ``DELAY`` or interpolation  | not seen, and not counted                     |
++--------------------------------------------------+-----------------------------------------------+
+| ``CMD`` write while the core is in reset         | refused, and the write waits for ``awready``  |
++--------------------------------------------------+-----------------------------------------------+
+| ``HOLDOFF`` written while the holdoff counts     | acts from the next ``trig_flag``              |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` while ``DELAY`` counts                 | the trigger is dropped, with no ``trig_flag`` |
+|                                                  | and no ``trig_time_valid``                    |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` after ``trig_flag``, before            | ``trig_time_valid`` still comes, and the      |
+| ``trig_time_valid``                              | record is discarded                           |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` or ``rst_n`` while the readout streams | after the ``FLUSH``'s write response, or      |
+| with ``rd_ready`` high                           | after ``rst_n`` falls, up to 4 more data      |
+|                                                  | beats may transfer before the abort beat      |
+|                                                  | (order free)                                  |
++--------------------------------------------------+-----------------------------------------------+
+| ``FLUSH`` within 8 cycles of the last beat       | either no abort beat and the record ends      |
+|                                                  | normally, or the abort rules above apply.     |
+|                                                  | ``EVENTS`` bit 2 may be set either way (order |
+|                                                  | free)                                         |
++--------------------------------------------------+-----------------------------------------------+
+| ``rd_rst_n`` within 8 cycles of the last beat    | ``EVENTS[2]`` may be set (order free)         |
++--------------------------------------------------+-----------------------------------------------+
+| record discarded by ``rd_rst_n``                 | re-armed once the readout is out of reset, if |
+|                                                  | ``AUTO_REARM`` is set or ``ARM`` pending.     |
+|                                                  | ``AUTO_REARM`` and a pending ``ARM`` together |
+|                                                  | arm one record                                |
++--------------------------------------------------+-----------------------------------------------+
