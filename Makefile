@@ -134,10 +134,10 @@ function:
 	$(MAKE) preloaded || status=1; \
 	exit $$status
 
-# Bench runs that preload the run counter and the decimation counters near their ends, which the
-# sign-off's bench may not do, so they run from our own build of the testbench.
+# Bench runs that preload the run counter, the decimation counters or the timebase near their ends,
+# which the sign-off's bench may not do, so they run from our own build of the testbench.
 preloaded:
-	scripts/run_bench.sh "+test=run_saturation" "+test=decimation_max"
+	scripts/run_bench.sh "+test=run_saturation" "+test=decimation_max" "+test=hi_latch"
 
 ci-flow: gplace
 	status=0; \
@@ -145,6 +145,7 @@ ci-flow: gplace
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-cases || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) axi-reset || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/3_gplace.v || status=1; \
 	signoff run signoff/tae.toml --early $(CHECK_ODB) --out build/signoff/early || status=1; \
 	exit $$status
@@ -156,6 +157,9 @@ SCAN_NETLIST ?= $(BUILD)/final/tae.v
 
 four-state:
 	scripts/four_state.sh
+
+axi-reset:
+	scripts/axi_reset.sh
 
 scan-shift: $(SCAN_NETLIST)
 	scripts/scan_shift.sh $(SCAN_NETLIST)

@@ -72,7 +72,8 @@
       "+test=reset_core",
       "+test=reset_readout",
       "+test=reset_axi",
-      "+test=axi"
+      "+test=axi",
+      "+test=seq_write"
     ]
   },
   "spec": "doc/specification.rst",

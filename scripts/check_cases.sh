@@ -57,6 +57,8 @@ sim() {
 }
 {
   sim four_state scripts/four_state.sh $cases/four_state_rd_valid_no_reset.patch
+  sim axi_reset scripts/axi_reset.sh $cases/axi_reset_core_active_async.patch
+  sim axi_reset scripts/axi_reset.sh $cases/axi_reset_double_response.patch
   if [ -n "${SCAN_NETLIST:-}" ]; then
     sim scan_shift scripts/scan_shift.sh "$SCAN_NETLIST" $cases/scan_shift_broken_chain.py
     sim scan_shift scripts/scan_shift.sh "$SCAN_NETLIST" $cases/scan_shift_no_enable.py

@@ -120,8 +120,19 @@ package tae_model_pkg;
     logic [43:0] last_time;
     logic [31:0] last_source;
 
-    // timebase: word 0 is captured at core edge e0
+    // upper bits that the LO reads latched, and whether the model knows them
+    logic [7:0] start_hi;
+    logic [7:0] trigger_hi;
+    logic [7:0] count_hi;
+    logic [11:0] time_hi;
+    bit start_hi_known;
+    bit trigger_hi_known;
+    bit count_hi_known;
+    bit time_hi_known;
+
+    // timebase: word w is captured at core edge e0 + w, and words[0] is word base
     longint e0;
+    longint base;
     logic [255:0] words[$];
     qual_word_t quals[$];
     logic [15:0] seqs[$];
@@ -146,7 +157,7 @@ package tae_model_pkg;
     int delay_cycles;
     longint seen_from;
     int counted;
-    bit a_seen;
+    bit seen [CHANNELS];
     tae_trigger current;
     longint last_word_needed;
     longint completion_edge;
@@ -202,7 +213,16 @@ package tae_model_pkg;
       last_count = 0;
       last_time = 0;
       last_source = 0;
+      start_hi = 0;
+      trigger_hi = 0;
+      count_hi = 0;
+      time_hi = 0;
+      start_hi_known = 1;
+      trigger_hi_known = 1;
+      count_hi_known = 1;
+      time_hi_known = 1;
       e0 = first_edge;
+      base = 0;
       words.delete();
       quals.delete();
       seqs.delete();
@@ -226,13 +246,35 @@ package tae_model_pkg;
     function logic [7:0] sample(int channel, longint n);
       logic [255:0] word;
       int index;
-      index = int'(n >> 3);
+      index = int'((n >> 3) - base);
       word = words[index];
       return word[64 * channel + 8 * int'(n & 7) +: 8];
     endfunction
 
     function longint word_count();
-      return longint'(words.size());
+      return base + longint'(words.size());
+    endfunction
+
+    // The bench moved the core's timebase on by moved words, from word first
+    // on, which may already be on the bus. Only the word before first is kept,
+    // as the previous word of the qualifiers and the pattern. Run lengths
+    // count samples on the bus, so the last edges move with the count.
+    function void move_timebase(longint first, longint moved);
+      if (state != SEQ_IDLE || arm_pending) begin
+        bench_error($sformatf("bench: timebase moved in model state %s", state.name()));
+      end
+      while (base < first - 1 && words.size() > 0) begin
+        void'(words.pop_front());
+        void'(quals.pop_front());
+        void'(seqs.pop_front());
+        base++;
+      end
+      base += moved;
+      e0 -= moved;
+      cursor += moved;
+      for (int c = 0; c < CHANNELS; c++) begin
+        q_last_edge[c] += 8 * moved;
+      end
     endfunction
 
     // registers
@@ -294,15 +336,51 @@ package tae_model_pkg;
         ADDR_SEQ: return seq_reg;
         ADDR_EVENT_COUNT: return event_count_reg;
         ADDR_REC_START_LO: return rec_start[31:0];
-        ADDR_REC_START_HI: return {24'd0, rec_start[39:32]};
+        ADDR_REC_START_HI: begin
+          known = start_hi_known;
+          return {24'd0, start_hi};
+        end
         ADDR_REC_TRIGGER_LO: return rec_trigger[31:0];
-        ADDR_REC_TRIGGER_HI: return {24'd0, rec_trigger[39:32]};
+        ADDR_REC_TRIGGER_HI: begin
+          known = trigger_hi_known;
+          return {24'd0, trigger_hi};
+        end
         ADDR_TRIG_COUNT_LO: return last_count[31:0];
-        ADDR_TRIG_COUNT_HI: return {24'd0, last_count[39:32]};
+        ADDR_TRIG_COUNT_HI: begin
+          known = count_hi_known;
+          return {24'd0, count_hi};
+        end
         ADDR_TRIG_TIME_LO: return last_time[31:0];
-        ADDR_TRIG_TIME_HI: return {20'd0, last_time[43:32]};
+        ADDR_TRIG_TIME_HI: begin
+          known = time_hi_known;
+          return {20'd0, time_hi};
+        end
         ADDR_TRIG_SOURCE: return last_source;
         default: return 0;
+      endcase
+    endfunction
+
+    // A LO read latches the upper bits of its value for the HI register. A
+    // read that was dropped or refused may or may not have loaded the latch.
+    function void register_read(logic [11:0] addr, bit completed);
+      case (addr)
+        ADDR_REC_START_LO: begin
+          start_hi = rec_start[39:32];
+          start_hi_known = completed;
+        end
+        ADDR_REC_TRIGGER_LO: begin
+          trigger_hi = rec_trigger[39:32];
+          trigger_hi_known = completed;
+        end
+        ADDR_TRIG_COUNT_LO: begin
+          count_hi = last_count[39:32];
+          count_hi_known = completed;
+        end
+        ADDR_TRIG_TIME_LO: begin
+          time_hi = last_time[43:32];
+          time_hi_known = completed;
+        end
+        default: ;
       endcase
     endfunction
 
@@ -335,7 +413,7 @@ package tae_model_pkg;
         bit rise;
         bit fall;
         bit hit;
-        i = 8 * longint'(words.size()) + p;
+        i = 8 * word_count() + p;
         if (valid) begin
           s = data[8 * p +: 8];
           above = s >= hi;
@@ -393,7 +471,7 @@ package tae_model_pkg;
 
     // sequencer, which waits for the arm time from the bench
     function void advance();
-      while (cursor < longint'(words.size())) begin
+      while (cursor < word_count()) begin
         if (state == SEQ_WAIT_ARM) begin
           return;
         end
@@ -427,13 +505,13 @@ package tae_model_pkg;
       int src_a;
       int src_b;
       int index;
-      index = int'(w);
+      index = int'(w - base);
       q = quals[index];
       seq = seqs[index];
       src_a = int'(seq[5:4]);
       src_b = int'(seq[7:6]);
       for (int c = 0; c < CHANNELS; c++) begin
-        h_before[c] = (w == 0) ? 1'b0 : quals[index - 1][c].levels[7];
+        h_before[c] = (index == 0) ? 1'b0 : quals[index - 1][c].levels[7];
       end
       for (int p = 0; p < POSITIONS; p++) begin
         longint i;
@@ -469,14 +547,15 @@ package tae_model_pkg;
             end
           end
           2'd2: begin
-            hit = a_seen && q[src_b].events[p];
+            hit = seen[src_a] && q[src_b].events[p];
             channel = src_b;
-            if (!a_seen && q[src_a].events[p]) begin
-              a_seen = 1;
-            end
           end
           default: ;
         endcase
+        // every channel's events count as A events for a later SEQ value
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (q[c].events[p]) seen[c] = 1;
+        end
         if (!hit) begin
           continue;
         end
@@ -711,13 +790,20 @@ package tae_model_pkg;
       skip_sample_words.delete();
       skip_peak_words.delete();
       counted = 0;
-      a_seen = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        seen[c] = 0;
+      end
       state = SEQ_ARMED;
       armed_count++;
       armed_edge_max = latest_edge;
       cursor = (w_a < cursor) ? w_a : cursor;
-      if (w_a > longint'(words.size()) + 64) begin
-        bench_error($sformatf("REC_START word %0d lies ahead of the sample bus (word %0d)", w_a, words.size()));
+      if (w_a < base) begin
+        bench_error($sformatf("REC_START word %0d lies before the timebase preload (word %0d)", w_a, base));
+        cursor = word_count();
+        ok = 0;
+      end
+      if (w_a > word_count() + 64) begin
+        bench_error($sformatf("REC_START word %0d lies ahead of the sample bus (word %0d)", w_a, word_count()));
         ok = 0;
       end
       advance();

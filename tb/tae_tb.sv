@@ -155,9 +155,10 @@ module tae_tb;
 
   tae_model model;
 
-  // core timebase
+  // core timebase: word w is captured at edge e0 + w while the core runs
   longint edge_count = 0;
-  longint e0 = -1;
+  longint e0 = 0;
+  bit timebase_running = 0;
 
   always @(posedge clk) begin
     edge_count = edge_count + 1;
@@ -165,7 +166,7 @@ module tae_tb;
 
 
   function automatic bit core_running();
-    return rst_n === 1'b1 && e0 >= 0 && edge_count + 1 >= e0;
+    return rst_n === 1'b1 && timebase_running && edge_count + 1 >= e0;
   endfunction
 
   // sample count of the next word driven
@@ -292,7 +293,7 @@ module tae_tb;
       logic [255:0] word;
     logic [3:0] valid;
     longint n;
-    n = (e0 >= 0) ? next_sample() : -1000;
+    n = timebase_running ? next_sample() : -1000;
     for (int c = 0; c < CHANNELS; c++) begin
       bit gap;
       gap = chance(gap_rate[c]) || (edge_last_word[c] && chance(gap_after_edge[c]));
@@ -364,7 +365,7 @@ module tae_tb;
       return;
     end
     reset_low_edges = 0;
-    if (e0 < 0 || x < e0 - 2) begin
+    if (!timebase_running || x < e0 - 2) begin
       return;
     end
 
@@ -696,6 +697,8 @@ module tae_tb;
 
   bit axi_lock = 0;
   int axi_accesses = 0;
+  // cycles from presenting a plain write to its response, as last measured
+  int write_latency = 10;
 
   // slave-side rules: responses hold until taken, outputs low in reset
   // Like the readout monitor, these start with the first reset.
@@ -705,7 +708,14 @@ module tae_tb;
   logic [31:0] axi_previous_rdata;
   logic [1:0] axi_previous_rresp;
   int axi_reset_cycles = 0;
-  int core_reset_axi_cycles = 0;
+  int core_reset_axi_edges = 0;
+
+  // The ready outputs see the core reset through a synchronizer in axi_clk,
+  // and must be low from the third axi_aclk edge after rst_n falls.
+  always @(posedge axi_aclk) begin
+    if (rst_n !== 1'b1) core_reset_axi_edges++;
+    else core_reset_axi_edges = 0;
+  end
 
   always @(negedge clk) begin
     if (axi_aclk === 1'b1 && model != null && first_reset_seen) begin
@@ -732,14 +742,9 @@ module tae_tb;
         axi_previous_rdata = s_axi_rdata;
         axi_previous_rresp = s_axi_rresp;
       end
-      if (rst_n !== 1'b1) begin
-        core_reset_axi_cycles++;
-        if (core_reset_axi_cycles > 1 && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)) begin
-          bench_error($sformatf("AXI slave ready (aw %b, w %b, ar %b) %0d AXI cycles into a core reset",
-                                s_axi_awready, s_axi_wready, s_axi_arready, core_reset_axi_cycles));
-        end
-      end else begin
-        core_reset_axi_cycles = 0;
+      if (core_reset_axi_edges >= 3 && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)) begin
+        bench_error($sformatf("AXI slave ready (aw %b, w %b, ar %b) %0d axi_aclk edges into a core reset",
+                              s_axi_awready, s_axi_wready, s_axi_arready, core_reset_axi_edges));
       end
     end
   end
@@ -796,9 +801,21 @@ module tae_tb;
   logic [24:0] run_count_value [CHANNELS];
   bit bank_load [CHANNELS];
   bank_state_t bank_value [CHANNELS];
+  bit timebase_load = 0;
+  logic [36:0] timebase_value;
   event deposit_now;
 
+  // sequencer's number of the word in the transport register (stage 6)
+  function automatic logic [36:0] timebase_read();
+    return dut.u_sequencer.word_count;
+  endfunction
+
   always @(deposit_now) begin
+    if (timebase_load) begin
+      dut.u_sequencer.word_low <= timebase_value[18:0];
+      dut.u_sequencer.word_high <= timebase_value[36:19];
+      dut.u_sequencer.word_carry <= timebase_value[18:0] == '1;
+    end
     if (run_count_load[0]) dut.u_channel0.u_qualifier.run_count <= run_count_value[0];
     if (run_count_load[1]) dut.u_channel1.u_qualifier.run_count <= run_count_value[1];
     if (run_count_load[2]) dut.u_channel2.u_qualifier.run_count <= run_count_value[2];
@@ -831,6 +848,7 @@ module tae_tb;
       run_count_load[c] = 0;
       bank_load[c] = 0;
     end
+    timebase_load = 0;
   end
 `endif
 
@@ -930,8 +948,7 @@ module tae_tb;
         if (s_axi_rvalid === 1'b1) r_seen++;
         s_axi_bready = !b_done && b_seen > op.b_delay;
         s_axi_rready = !r_done && r_seen > op.r_delay;
-        // judge the handshakes just before the next axi_aclk edge, since a
-        // core reset drops the ready signals at once
+        // judge the handshakes just before the next axi_aclk edge
         #(0.75 * axi_period_ns - 1.0);
         aw_shake = s_axi_awvalid && s_axi_awready === 1'b1;
         w_shake = s_axi_wvalid && s_axi_wready === 1'b1;
@@ -956,6 +973,9 @@ module tae_tb;
       s_axi_arvalid = 0;
       s_axi_bready = 0;
       s_axi_rready = 0;
+      if (op.write && !op.read && op.aw_delay == 0 && op.w_delay == 0 && op.b_delay == 0 && !res.dropped) begin
+        write_latency = int'(res.b_edge - res.start_edge);
+      end
       axi_accesses++;
       axi_lock = 0;
     endtask
@@ -1036,6 +1056,7 @@ module tae_tb;
       if (!res.dropped && res.rresp !== 2'b00) begin
         bench_error($sformatf("read of 0x%03h got response %b", addr, res.rresp));
       end
+      model.register_read(addr, !res.dropped && res.rresp === 2'b00);
     endtask
 
     task automatic reg_check(logic [11:0] addr);
@@ -1085,11 +1106,13 @@ module tae_tb;
         end
       end
       reg_read(ADDR_REC_START_HI, hi);
-      if (hi !== 0) begin
-        bench_error($sformatf("REC_START_HI reads 0x%0h", hi));
+      if (hi !== 32'(next_sample() >> 32)) begin
+        bench_error($sformatf("REC_START_HI reads 0x%0h with the bus at sample %0d", hi, next_sample()));
       end
       last_rec_start_lo = lo;
       void'(model.provide_arm({hi[7:0], lo}));
+      // the LO read that returned the new start latched its upper bits
+      model.register_read(ADDR_REC_START_LO, 1);
     endtask
 
     task automatic arm(bit with_flush = 0);
@@ -1136,7 +1159,7 @@ module tae_tb;
 
     task automatic core_reset_begin();
         rst_n = 0;
-      e0 = -1;
+      timebase_running = 0;
       held_known = 0;
       if (stream_record != null) begin
         if (!last_presented && stream_record.words.size() - stream_index > 12) begin
@@ -1170,6 +1193,7 @@ module tae_tb;
       #(period_ns / 8.0);
       rst_n = 1;
       e0 = edge_count + 3;
+      timebase_running = 1;
       model.core_reset(e0);
       last_rec_start_lo = 0;
       edge_last_word = '0;
@@ -1943,10 +1967,11 @@ module tae_tb;
       trig = model.current;
 
       // The window is captured at the edge that would load trig_flag with no
-      // delay. A write takes about 10 cycles to its response, too long to fit
-      // between trig_flag and trig_time_valid, so it is issued inside the delay.
+      // delay. A write takes 10 or more cycles to its response, too long to
+      // fit between trig_flag and trig_time_valid, so it is issued inside the
+      // delay, by the write latency just measured.
       capture_edge = trig.flag_edge - delay;
-      first_edge = late ? trig.flag_edge - 5 : capture_edge + 1;
+      first_edge = late ? trig.flag_edge + 5 - write_latency : capture_edge + 1;
       while (edge_count < first_edge) @(negedge clk);
 
       // HI or LO moved out of the ramp or across it. The value the channel
@@ -2983,8 +3008,10 @@ module tae_tb;
         end
         events_check();
         reg_write(ADDR_CMD, 32'h3);
-        events_check();
+        // The model learns of the new record only from REC_START, and the
+        // record can trigger before a read that follows the write response.
         await_arm();
+        events_check();
         wave_square_period[0] = 8 * 7 + 3 + t % 5;
       end
       flush_quietly();
@@ -2992,6 +3019,143 @@ module tae_tb;
       events_check();
       events_check();
       $display("BENCH axi: %0d AXI accesses, %0d triggers, %0d records read", axi_accesses, flags_checked, records_read);
+    endtask
+
+    // ---------------------------------------------------------------------
+    // A_THEN_B after a SEQ write during a record
+    // ---------------------------------------------------------------------
+
+    // pulses of 0xF0 over 0x10 on channel c, four samples from each rise
+    function automatic void edge_script(int c, longint first, longint rises[$], longint last);
+      logic [8:0] values[$];
+      for (longint n = first; n < last; n++) begin
+        bit high;
+        high = 0;
+        foreach (rises[k]) begin
+          if (n >= rises[k] && n < rises[k] + 4) high = 1;
+        end
+        values.push_back(high ? 9'h0F0 : 9'h010);
+      end
+      script(c, first, values, 1);
+    endfunction
+
+    // Channel 0's edges come while SEQ is NONE with SRC_A = 0. After SEQ
+    // changes to A_THEN_B with SRC_A = 1, the B edge at 2,850 has no channel 1
+    // event before it, so the trigger is the B edge at 2,913. A second record
+    // has its channel 1 event before the write.
+    task automatic test_seq_write();
+      longint arm_edge;
+      longint latency;
+      longint first;
+      longint seq_edge;
+      axi_result_t res;
+      axi_result_t seq_res;
+      bit triggered;
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        park(c, 0);
+        gap_rate[c] = 0;
+        gap_after_edge[c] = 0;
+        reg_write(channel_addr(c, OFFSET_QUAL), 32'd0);
+      end
+      reg_write(ADDR_SEQ, seq_value(3, 0, 2, 8'h00));
+      reg_write(ADDR_EVENT_COUNT, 32'd1);
+
+      // A first record gives the arm's latency from the CMD write and is
+      // flushed, so that the record of the case starts at sample 1,832.
+      axi_run(write_op(ADDR_CMD, 32'h1), res);
+      apply_write(ADDR_CMD, 32'h1, res);
+      await_arm();
+      latency = e0 + model.s_arm / 8 - res.start_edge;
+      reg_write(ADDR_CMD, 32'h2);
+      arm_edge = e0 + 1832 / 8 - latency;
+      if (edge_count >= arm_edge - 1) begin
+        bench_error($sformatf("stimulus: edge %0d already passed the CMD write for s_arm = 1832 at edge %0d", edge_count, arm_edge));
+      end
+      while (edge_count < arm_edge - 1) @(negedge clk);
+      axi_run(write_op(ADDR_CMD, 32'h1), res);
+      apply_write(ADDR_CMD, 32'h1, res);
+      await_arm();
+      if (model.s_arm != 1832) begin
+        bench_error($sformatf("stimulus: the record starts at %0d, the case at 1832 (CMD write at edge %0d, latency %0d)",
+                              model.s_arm, res.start_edge, latency));
+      end
+
+      // three rising edges on channel 0 at position 3 of three words in a row,
+      // then B, A and B on channels 3, 1 and 3
+      first = word_start();
+      edge_script(0, first, '{first + 3, first + 11, first + 19}, first + 32);
+      edge_script(3, 2840, '{2850, 2913}, 2930);
+      edge_script(1, 2875, '{2885}, 2900);
+
+      // SEQ written after the third word is compared, answered 30 or more
+      // cycles before the word of sample 2,850
+      while (edge_count < e0 + first / 8 + 2 + 8) @(negedge clk);
+      if (model.state != SEQ_ARMED || !model.seen[0]) begin
+        bench_error($sformatf("stimulus: channel 0's edges from %0d left the model in state %s, seen %b",
+                              first + 3, model.state.name(), model.seen[0]));
+      end
+      seq_edge = e0 + 2850 / 8 - 30 - 18;
+      while (edge_count < seq_edge) @(negedge clk);
+      axi_run(write_op(ADDR_SEQ, seq_value(2, 1, 3, 8'h00)), seq_res);
+      if (seq_res.dropped || seq_res.bresp !== 2'b00) begin
+        bench_error($sformatf("seq_write: SEQ write got response %b", seq_res.bresp));
+      end
+      apply_write(ADDR_SEQ, seq_value(2, 1, 3, 8'h00), seq_res);
+      if (seq_res.b_edge + 30 > e0 + 2850 / 8) begin
+        bench_error($sformatf("stimulus: SEQ write answered at edge %0d, %0d cycles before the word of 2850",
+                              seq_res.b_edge, e0 + 2850 / 8 - seq_res.b_edge));
+      end
+
+      wait_trigger_done(400, triggered);
+      if (!triggered || model.current == null) begin
+        bench_error("seq_write: no trigger");
+        flush_quietly();
+        return;
+      end
+      if (model.current.n != 2913 || model.current.channel != 3) begin
+        bench_error($sformatf("seq_write: the model triggered at %0d on channel %0d, the rule gives 2913 on channel 3",
+                              model.current.n, model.current.channel));
+      end
+      $display("BENCH seq_write: s_arm %0d, channel 0 edges at %0d, %0d, %0d, SEQ written over edges %0d-%0d, %0d cycles before the word of 2850, trigger N=%0d on channel %0d",
+               model.s_arm, first + 3, first + 11, first + 19, seq_res.start_edge + 1, seq_res.b_edge,
+               e0 + 2850 / 8 - seq_res.b_edge, model.current.n, model.current.channel);
+      trigger_registers_check();
+      reg_write(ADDR_CMD, 32'h2);
+      wait_core(8);
+
+      // The other half of the rule: an event of the new SRC_A from before the
+      // write counts. Channel 1 rises while SEQ is NONE with SRC_A = 0, so the
+      // first B after the write to A_THEN_B is the trigger.
+      reg_write(ADDR_SEQ, seq_value(3, 0, 2, 8'h00));
+      wait_core(16);
+      arm();
+      first = word_start();
+      edge_script(1, first, '{first + 3}, first + 16);
+      while (edge_count < e0 + first / 8 + 8) @(negedge clk);
+      if (model.state != SEQ_ARMED || !model.seen[1]) begin
+        bench_error($sformatf("stimulus: channel 1's edge at %0d left the model in state %s, seen %b",
+                              first + 3, model.state.name(), model.seen[1]));
+      end
+      reg_write(ADDR_SEQ, seq_value(2, 1, 3, 8'h00));
+      wait_core(30);
+      first = word_start() + 5;
+      edge_script(3, first - 5, '{first}, first + 16);
+      wait_trigger_done(200, triggered);
+      if (!triggered || model.current == null) begin
+        bench_error("seq_write: no trigger after an A event from before the SEQ write");
+        flush_quietly();
+        return;
+      end
+      if (model.current.n != first || model.current.channel != 3) begin
+        bench_error($sformatf("seq_write: the model triggered at %0d on channel %0d, the rule gives %0d on channel 3",
+                              model.current.n, model.current.channel, first));
+      end
+      $display("BENCH seq_write: channel 1 edge before the SEQ write, trigger N=%0d on channel %0d",
+               model.current.n, model.current.channel);
+      trigger_registers_check();
+      reg_write(ADDR_CMD, 32'h2);
+      wait_core(8);
     endtask
 
 `ifdef TAE_DEPOSIT
@@ -3271,6 +3435,120 @@ module tae_tb;
         bench_error($sformatf("decimation_max: %0d records read, %0d words compared", records_read, beats_checked - beats_unknown));
       end
     endtask
+
+    // ---------------------------------------------------------------------
+    // HI registers latched by the LO reads, past 2^32 samples
+    // ---------------------------------------------------------------------
+
+    // The sequencer's word count is preloaded while the core is idle, so that
+    // the word in the transport register (stage 6) and all after it are
+    // numbered from target on. The model and the bench renumber the same words.
+    task automatic move_timebase(longint target);
+      longint word;
+      longint moved;
+      @(negedge clk);
+      word = edge_count - e0 - 5;
+      if (timebase_read() !== 37'(word)) begin
+        bench_error($sformatf("timebase 0x%0h at edge %0d, expected word %0d in stage 6", timebase_read(), edge_count, word));
+      end
+      moved = target - word;
+      timebase_value = 37'(target);
+      timebase_load = 1;
+      -> deposit_now;
+      model.move_timebase(word, moved);
+      e0 -= moved;
+      @(negedge clk);
+      if (timebase_read() !== 37'(target + 1)) begin
+        bench_error($sformatf("timebase 0x%0h a cycle after the preload of 0x%0h", timebase_read(), target));
+      end
+    endtask
+
+    // Each LO register is read after the first record's trigger, below 2^32.
+    // The second record starts and triggers past 2^32, and the HI registers
+    // must still return the upper bits that the LO reads latched.
+    task automatic test_hi_latch();
+      longint wrap_word;
+      longint n_first;
+      longint n_second;
+      longint start_edge;
+      longint first_start;
+      logic [7:0] start_hi;
+      logic [31:0] value;
+      axi_result_t res;
+      bit triggered;
+
+      wrap_word = longint'(1) << 29;
+      for (int c = 0; c < CHANNELS; c++) begin
+        park(c, 0);
+        gap_rate[c] = 0;
+        gap_after_edge[c] = 0;
+      end
+      reg_write(ADDR_SEQ, seq_value(0, 0, 0, 8'h00));
+      set_record(2, 0, 1, 0);
+      wait_core(16);
+
+      // first record, trigger at N = 0x00_FFFF_FFF8
+      move_timebase(wrap_word - 300);
+      arm();
+      first_start = model.s_arm;
+      n_first = 8 * wrap_word - 8;
+      if (n_first - 16 < script_start()) begin
+        bench_error($sformatf("stimulus: the bus is at sample %0d, past the first trigger's script", next_sample()));
+      end
+      edge_script(0, n_first - 16, '{n_first}, n_first + 16);
+      wait_trigger_done(600, triggered);
+      if (!triggered || model.current == null || model.current.n != n_first) begin
+        bench_error($sformatf("hi_latch: no trigger at N=%0d", n_first));
+        flush_quietly();
+        return;
+      end
+      reg_check(ADDR_TRIG_COUNT_LO);
+      reg_check(ADDR_REC_TRIGGER_LO);
+      reg_check(ADDR_TRIG_TIME_LO);
+      start_hi = model.start_hi;
+
+      // Second record past 2^32. STATUS shows the arm, so that REC_START_HI
+      // is read before REC_START_LO.
+      axi_run(write_op(ADDR_CMD, 32'h3), res);
+      apply_write(ADDR_CMD, 32'h3, res);
+      start_edge = edge_count;
+      do begin
+        reg_read(ADDR_STATUS, value);
+        if (edge_count - start_edge > 400) begin
+          bench_error($sformatf("hi_latch: STATUS 0x%0h, no arm within 400 cycles", value));
+          break;
+        end
+      end while (value[2:0] != 3'd2 && value[2:0] != 3'd3);
+      reg_check(ADDR_REC_START_HI);
+      await_arm();
+      if (model.rec_start[39:32] == start_hi) begin
+        bench_error($sformatf("stimulus: the second record starts at %0d, with the same upper bits", model.rec_start));
+      end
+
+      n_second = word_start() + 16;
+      edge_script(0, n_second - 16, '{n_second}, n_second + 16);
+      wait_trigger_done(600, triggered);
+      if (!triggered || model.current == null || model.current.n != n_second) begin
+        bench_error($sformatf("hi_latch: no trigger at N=%0d", n_second));
+        flush_quietly();
+        return;
+      end
+      if (model.last_count[39:32] == model.count_hi || model.rec_trigger[39:32] == model.trigger_hi
+          || model.last_time[43:32] == model.time_hi) begin
+        bench_error($sformatf("stimulus: the upper bits did not move from N=%0d to N=%0d", n_first, n_second));
+      end
+      reg_check(ADDR_TRIG_COUNT_HI);
+      reg_check(ADDR_REC_TRIGGER_HI);
+      reg_check(ADDR_TRIG_TIME_HI);
+
+      // LO and HI read again give the second trigger's values
+      trigger_registers_check();
+      reg_check(ADDR_REC_START_HI);
+      $display("BENCH hi_latch: records from s_arm %0d and %0d, triggers at N=0x%010h and N=0x%010h, trig_time 0x%011h",
+               first_start, model.s_arm, n_first, n_second, model.last_time);
+      reg_write(ADDR_CMD, 32'h2);
+      wait_core(8);
+    endtask
 `endif
 
     // leftovers at the end of a run
@@ -3311,6 +3589,7 @@ module tae_tb;
   // ---------------------------------------------------------------------
 
   real run_limit_ns;
+  int lanes;
 
   initial begin
     read_settings();
@@ -3394,6 +3673,9 @@ module tae_tb;
     bench.wait_core(8);
 
     $display("BENCH run %s, seed %0d, clk %0.3f ns, MAC_LANES %0d", test_name, seed, period_ns, MAC_LANES);
+    if ($value$plusargs("lanes=%d", lanes) && lanes != MAC_LANES) begin
+      bench_error($sformatf("run for %0d lanes on a build with MAC_LANES = %0d", lanes, MAC_LANES));
+    end
     case (test_name)
       "workload": bench.test_workload();
       "qualifiers": bench.test_qualifiers();
@@ -3405,9 +3687,11 @@ module tae_tb;
       "reset_readout": bench.test_reset_readout();
       "reset_axi": bench.test_reset_axi();
       "axi": bench.test_axi();
+      "seq_write": bench.test_seq_write();
 `ifdef TAE_DEPOSIT
       "run_saturation": bench.test_run_saturation();
       "decimation_max": bench.test_decimation_max();
+      "hi_latch": bench.test_hi_latch();
 `endif
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
