@@ -83,8 +83,12 @@ RR-1   two unrotated macro columns leave about 84 um   serious   arrangement cho
        against 270 tracks                                        of rotated and flat macros (FR-1 to FR-8)          overflows, open
 RR-2   read-port pins were described on the wrong      minor     pin description corrected in the specification     floorplan check in CI
        ends of the macro
-RR-3   the AXI slave kept accepting transfers for two  serious   ready signals drop as soon as ``rst_n`` falls; a   ``test=reset_core``: reset in
-       cycles after ``rst_n`` fell                               transfer in flight gets SLVERR                     each cycle of an AXI access
+RR-3   the AXI slave kept accepting transfers for two  serious   the slave sees the core reset through a            ``test=reset_core``: reset in
+       cycles after ``rst_n`` fell                               synchronizer in axi_clk, and the ready signals     each cycle of an AXI access;
+                                                                 drop at the second or third ``axi_aclk`` edge      the AXI reset check, with the
+                                                                 after ``rst_n`` falls; a transfer whose handshake  master's view of the ready
+                                                                 falls in the three edges before that, or at it,    signals delayed
+                                                                 gets SLVERR with read data 0
 RR-4   a level written while armed could leave the     minor     a write within 8 cycles of the capture is order    ``test=trigger_time``
        phase search without a hit                                free, and phase 16 when nothing meets the level,
                                                                  so the search always ends
@@ -93,8 +97,8 @@ RR-6   no interpolator schedule or lane count in the   minor     schedule and ``
        specification
 RR-7   the decision stage was over budget (about       minor     source select and masks moved before the           placed timing (``runs/``)
        11.3 ns against 10.4 ns)                                  transport register
-RR-8   40-bit values could tear between LO and HI      minor     a LO read latches HI                               ``test=axi``
-       reads
+RR-8   40-bit values could tear between LO and HI      minor     a LO read latches HI                               ``test=hi_latch``, with the
+       reads                                                                                                        timebase preloaded past 2^32
 RR-9   several outcomes at the ports were not given    minor     rows added to the interface page                   ``test=flush``,
                                                                                                                     ``test=back_to_back``
 =====  ==============================================  ========  =================================================  ===============================

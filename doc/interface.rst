@@ -281,19 +281,22 @@ normally once the port's synchronizer has released it.
 Register interface
 ------------------
 
-The AXI4-Lite slave serves one transfer at a time. It drops ``awready``,
-``wready`` and ``arready`` at once when ``rst_n`` falls, and raises them again
-only after the core is out of reset. A transfer already accepted when ``rst_n``
-falls, and not yet answered, gets SLVERR, with read data 0, and it may or may
-not have acted on the core before the reset. A write needs its address and
-data, in either order or together. Each register is a 32-bit word, and address
-bits 1 and 0 are ignored. Writes must use all four byte lanes, and a write with
-``wstrb`` other than 0xF changes nothing and gets SLVERR. All other transfers
-get OKAY. Reads of an unused address return 0, and writes to one or to a
-read-only register are ignored. When a write and a read are presented in the
-same cycle, the write is served first, so a read of the same address returns
-the new value. A read presented alone to an idle slave in an earlier cycle goes
-first. Each transfer acts on the core exactly once.
+The AXI4-Lite slave serves one transfer at a time. It sees the core reset
+through a synchronizer in axi_clk, so ``awready``, ``wready`` and ``arready``
+change only at ``axi_aclk`` edges. They drop at the second ``axi_aclk`` edge
+after ``rst_n`` falls, or at the third if the synchronizer's first stage goes
+metastable, and rise again only after the core is out of reset. A transfer
+whose handshake falls at the edge where they drop or in the three edges before
+it gets SLVERR, with read data 0, and the core reset clears whatever it may
+have done in the core. A write needs its address and data, in either order or
+together. Each register is a 32-bit word, and address bits 1 and 0 are ignored.
+Writes must use all four byte lanes, and a write with ``wstrb`` other than 0xF
+changes nothing and gets SLVERR. All other transfers get OKAY. Reads of an
+unused address return 0, and writes to one or to a read-only register are
+ignored. When a write and a read are presented in the same cycle, the write is
+served first, so a read of the same address returns the new value. A read
+presented alone to an idle slave in an earlier cycle goes first. Each transfer
+acts on the core exactly once.
 
 =======  ===================  ====  =========================================================  =====
 offset   register             kind  fields                                                     reset
@@ -361,6 +364,10 @@ Where requests meet
 |                                                  | between may use either value (order free).    |
 |                                                  | It may act on words captured from 4 cycles    |
 |                                                  | before the write's handshake                  |
++--------------------------------------------------+-----------------------------------------------+
+| ``SEQ`` written while a record is armed          | the events counted so far stay counted, and a |
+|                                                  | B event counts after any event of the new     |
+|                                                  | ``SRC_A`` since the pre-trigger fill          |
 +--------------------------------------------------+-----------------------------------------------+
 | ``ARM`` while arming, during a record or readout | stays pending and arms once the banks are     |
 |                                                  | back                                          |

@@ -92,13 +92,11 @@ module tae
     .q(rd_active_core)
   );
 
-  // falls with the core reset at once, so the AXI slave refuses transfers
-  // from that cycle on
-  tae_reset_sync u_core_active_axi (
+  tae_sync u_core_active_axi (
     .clk(axi_aclk),
-    .rst_n(core_rst_n),
-    .test_mode(test_mode),
-    .rst_sync_n(core_active_axi)
+    .rst_n(axi_rst_n),
+    .d(core_rst_n),
+    .q(core_active_axi)
   );
 
   tae_sync u_axi_active_core (

@@ -4,10 +4,11 @@
 // only while no write is waiting, so the write goes first. The request for
 // the register bus is loaded at the handshake edge rather than at the edge
 // that raised the ready signals, so an AXI reset between the two drops the
-// transfer on both sides. The response comes back within the next AXI cycle
-// and is presented from the second edge after the handshake. core_active
-// falls at once with the core reset, which drops the ready signals in the
-// same cycle; a transfer caught in flight is answered with SLVERR.
+// transfer on both sides. core_active is the core reset seen through a
+// synchronizer, so the ready signals change only at clock edges. The
+// response waits until that synchronizer has had time to show a core reset
+// from the handshake's AXI cycle, and a transfer that meets one is answered
+// with SLVERR and read data 0.
 module tae_axi_slave (
   input  logic clk,
   input  logic rst_n,
@@ -45,6 +46,7 @@ module tae_axi_slave (
   logic read_taken;
   logic request_sent;
   logic response_due;
+  logic [1:0] reset_window;
   logic free;
   logic write_start;
   logic read_start;
@@ -52,8 +54,10 @@ module tae_axi_slave (
   logic write_handshake;
   logic read_handshake;
   logic core_lost;
+  logic lost_now;
 
-  assign free = !(write_taken | read_taken | request_sent | response_due | s_axi_bvalid | s_axi_rvalid);
+  assign free = !(write_taken | read_taken | request_sent | response_due | reset_window != 2'd0
+      | s_axi_bvalid | s_axi_rvalid);
   assign write_start = free & core_active & s_axi_awvalid & s_axi_wvalid;
   assign read_start = free & core_active & s_axi_arvalid & !s_axi_awvalid & !s_axi_wvalid;
   assign write_handshake = write_taken & core_active;
@@ -65,6 +69,7 @@ module tae_axi_slave (
       read_taken <= 1'b0;
       request_sent <= 1'b0;
       response_due <= 1'b0;
+      reset_window <= 2'd0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
@@ -72,8 +77,9 @@ module tae_axi_slave (
       read_taken <= read_start;
       request_sent <= write_handshake | read_handshake;
       response_due <= request_sent;
-      s_axi_bvalid <= (response_due & bus_req_write) | (s_axi_bvalid & !s_axi_bready);
-      s_axi_rvalid <= (response_due & !bus_req_write) | (s_axi_rvalid & !s_axi_rready);
+      reset_window <= {reset_window[0], response_due};
+      s_axi_bvalid <= (reset_window[1] & bus_req_write) | (s_axi_bvalid & !s_axi_bready);
+      s_axi_rvalid <= (reset_window[1] & !bus_req_write) | (s_axi_rvalid & !s_axi_rready);
     end
   end
 
@@ -83,13 +89,19 @@ module tae_axi_slave (
   assign s_axi_bresp = {s_axi_bvalid & (write_error | core_lost), 1'b0};
   assign s_axi_rresp = {s_axi_rvalid & core_lost, 1'b0};
 
-  // a core reset while a transfer is in flight
+  // A core reset that falls before the core has taken the request shows in
+  // core_active by the fourth edge after the handshake, one edge later if the
+  // synchronizer's first stage goes metastable. Every transfer that sees it
+  // low by then is refused, which also covers a reset that came just after
+  // the core took the request and cleared what it did.
+  assign lost_now = !core_active & (request_sent | response_due | reset_window != 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_lost <= 1'b0;
     end else if (write_handshake | read_handshake) begin
       core_lost <= 1'b0;
-    end else if (!core_active & (request_sent | response_due)) begin
+    end else if (lost_now) begin
       core_lost <= 1'b1;
     end
   end
@@ -125,11 +137,13 @@ module tae_axi_slave (
   end
 
   // read data
+  // It is taken one AXI cycle after the request, before a later core reset
+  // can clear the register bus response, and cleared if the transfer is lost.
   logic response_clk;
 
   tae_clock_gate u_response_gate (
     .clk(clk),
-    .enable(response_due & !bus_req_write),
+    .enable((response_due & !bus_req_write) | lost_now),
     .test_mode(test_mode),
     .gated_clk(response_clk)
   );
@@ -138,7 +152,7 @@ module tae_axi_slave (
     if (!rst_n) begin
       s_axi_rdata <= '0;
     end else begin
-      s_axi_rdata <= core_active ? bus_resp_rdata : '0;
+      s_axi_rdata <= lost_now | core_lost ? '0 : bus_resp_rdata;
     end
   end
 

@@ -286,14 +286,14 @@ module tae_sequencer
   // decision, stage 7
   logic open_low;
   logic open_high;
-  logic a_seen;
+  logic [CHANNELS-1:0] seen;
   logic [15:0] remaining;
   logic decision_trigger;
   logic [2:0] decision_position;
   logic [1:0] decision_channel;
   logic decision_rising;
   logic [3:0] event_total;
-  logic a_found;
+  logic [CHANNELS-1:0] found;
 
   tae_trigger_decision u_decision (
     .event_bits(event_bits),
@@ -306,14 +306,14 @@ module tae_sequencer
     .condition(condition),
     .open_low(open_low),
     .open_high(open_high),
-    .a_seen(a_seen),
+    .seen(seen),
     .remaining(remaining),
     .trigger(decision_trigger),
     .position(decision_position),
     .channel(decision_channel),
     .rising(decision_rising),
     .event_total(event_total),
-    .a_found(a_found)
+    .found(found)
   );
 
   // record control
@@ -562,13 +562,15 @@ module tae_sequencer
     end
   end
 
+  // Events seen on each channel since the pre-trigger fill. One bit a channel
+  // keeps A_THEN_B right across a SEQ write that changes SRC_A.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_seen <= 1'b0;
+      seen <= '0;
     end else if (arm_begin) begin
-      a_seen <= 1'b0;
-    end else if (a_found) begin
-      a_seen <= 1'b1;
+      seen <= '0;
+    end else begin
+      seen <= seen | found;
     end
   end
 
@@ -761,6 +763,53 @@ module tae_sequencer
 
   assign rec_start = {rec_start_word, 3'd0};
 
+  // upper bits latched by the LO read, so that the HI read returns the same value
+  logic read_start_lo;
+  logic read_trigger_lo;
+  logic read_count_lo;
+  logic read_time_lo;
+  logic [7:0] rec_start_hi;
+  logic [7:0] rec_trigger_hi;
+  logic [7:0] trig_count_hi;
+  logic [11:0] trig_time_hi;
+
+  assign read_start_lo = reg_req && !reg_write && reg_addr == ADDR_REC_START_LO[11:2];
+  assign read_trigger_lo = reg_req && !reg_write && reg_addr == ADDR_REC_TRIGGER_LO[11:2];
+  assign read_count_lo = reg_req && !reg_write && reg_addr == ADDR_TRIG_COUNT_LO[11:2];
+  assign read_time_lo = reg_req && !reg_write && reg_addr == ADDR_TRIG_TIME_LO[11:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_start_hi <= 8'd0;
+    end else if (read_start_lo) begin
+      rec_start_hi <= rec_start[39:32];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_trigger_hi <= 8'd0;
+    end else if (read_trigger_lo) begin
+      rec_trigger_hi <= rec_trigger[39:32];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_count_hi <= 8'd0;
+    end else if (read_count_lo) begin
+      trig_count_hi <= trig_count[39:32];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trig_time_hi <= 12'd0;
+    end else if (read_time_lo) begin
+      trig_time_hi <= trig_time[43:32];
+    end
+  end
+
   always_comb begin
     case (reg_addr)
       ADDR_ID[11:2]: reg_rdata = ID_VALUE;
@@ -774,13 +823,13 @@ module tae_sequencer
       ADDR_SEQ[11:2]: reg_rdata = {16'd0, condition, source_b, source_a, 2'd0, mode};
       ADDR_EVENT_COUNT[11:2]: reg_rdata = {16'd0, event_count};
       ADDR_REC_START_LO[11:2]: reg_rdata = rec_start[31:0];
-      ADDR_REC_START_HI[11:2]: reg_rdata = {24'd0, rec_start[39:32]};
+      ADDR_REC_START_HI[11:2]: reg_rdata = {24'd0, rec_start_hi};
       ADDR_REC_TRIGGER_LO[11:2]: reg_rdata = rec_trigger[31:0];
-      ADDR_REC_TRIGGER_HI[11:2]: reg_rdata = {24'd0, rec_trigger[39:32]};
+      ADDR_REC_TRIGGER_HI[11:2]: reg_rdata = {24'd0, rec_trigger_hi};
       ADDR_TRIG_COUNT_LO[11:2]: reg_rdata = trig_count[31:0];
-      ADDR_TRIG_COUNT_HI[11:2]: reg_rdata = {24'd0, trig_count[39:32]};
+      ADDR_TRIG_COUNT_HI[11:2]: reg_rdata = {24'd0, trig_count_hi};
       ADDR_TRIG_TIME_LO[11:2]: reg_rdata = trig_time[31:0];
-      ADDR_TRIG_TIME_HI[11:2]: reg_rdata = {20'd0, trig_time[43:32]};
+      ADDR_TRIG_TIME_HI[11:2]: reg_rdata = {20'd0, trig_time_hi};
       ADDR_TRIG_SOURCE[11:2]: reg_rdata = {25'd0, trig_count[2:0], 2'd0, source_channel};
       default: reg_rdata = 32'd0;
     endcase

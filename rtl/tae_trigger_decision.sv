@@ -18,14 +18,14 @@ module tae_trigger_decision
   input  logic [CHANNELS-1:0][1:0] condition,
   input  logic open_low,
   input  logic open_high,
-  input  logic a_seen,
+  input  logic [CHANNELS-1:0] seen,
   input  logic [15:0] remaining,
   output logic trigger,
   output logic [2:0] position,
   output logic [1:0] channel,
   output logic rising,
   output logic [3:0] event_total,
-  output logic a_found
+  output logic [CHANNELS-1:0] found
 );
 
   localparam logic [1:0] MODE_EVENT = 2'd0;
@@ -53,14 +53,17 @@ module tae_trigger_decision
   logic [7:0] after_a;
   logic [7:0] then_events;
 
-  assign after_a[0] = a_seen;
+  assign after_a[0] = seen[source_a];
 
   for (genvar index = 1; index < 8; index++) begin : g_after_a
     assign after_a[index] = after_a[index-1] || a_events[index-1];
   end
 
   assign then_events = b_events & after_a;
-  assign a_found = a_events != '0;
+
+  for (genvar source = 0; source < CHANNELS; source++) begin : g_found
+    assign found[source] = (event_bits[source] & open_mask) != '0;
+  end
 
   // pattern
   logic [CHANNELS-1:0][7:0] match_now;
