@@ -59,22 +59,22 @@ set pins [net_pins $block]
 global_route -start_incremental
 
 # Clock sinks
-# Both repairs leave every cell on a clock net as it is. In run 76 the slew repair resized a
+# Neither repair may resize a register, latch or clock gate. In run 76 the slew repair resized a
 # trig_count port register, legalization moved it 84 um, and its clock net came back 1,019 um long
-# where it had been 141 um, which broke the clock slew, the port skew and the skew target.
-set held_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            $inst setDoNotTouch 1
-            lappend held_cells $inst
-            break
+# where it had been 141 um, which broke the clock slew, the port skew and the skew target. Their
+# masters are kept out of use rather than the cells held, since the repairs must still buffer the
+# nets into their data pins and into the macros.
+set sequential_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^sky130_fd_sc_hd__(s|se|e)?d(f|lx|lr|lclkp)} [$master getName]]} {
+            lappend sequential_masters [$master getName]
         }
     }
 }
-puts "eco: [llength $held_cells] cells on clock nets held"
+set sequential_masters [lsort -unique $sequential_masters]
+set_dont_use $sequential_masters
+puts "eco: [llength $sequential_masters] register, latch and clock-gate cells kept out of the repairs"
 
 # Slew and capacitance repair
 # Only the nets over the SDC's slew limit or a capacitance or fanout limit are repaired, and every
@@ -100,7 +100,6 @@ puts "eco: [dict size $electrical_nets] nets with electrical misses repaired"
 # about them. A small setup margin, since these are the parasitics that finish reports.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
-foreach inst $held_cells { $inst setDoNotTouch 0 }
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]
 
 # New and resized cells legal
