@@ -59,11 +59,12 @@ set pins [net_pins $block]
 global_route -start_incremental
 
 # Clock sinks
-# Neither repair may resize a register, latch or clock gate. In run 76 the slew repair resized a
+# The slew repair may not resize a register, latch or clock gate. In run 76 it resized a
 # trig_count port register, legalization moved it 84 um, and its clock net came back 1,019 um long
 # where it had been 141 um, which broke the clock slew, the port skew and the skew target. Their
-# masters are kept out of use rather than the cells held, since the repairs must still buffer the
-# nets into their data pins and into the macros.
+# masters are kept out of use rather than the cells held, since the repair must still buffer the
+# nets into their data pins and into the macros. The timing repair may resize them again: without
+# that, run 80's first ECO left setup at -0.086 ns on a path from a pretrigger register.
 set sequential_masters {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -97,8 +98,10 @@ puts "eco: [dict size $electrical_nets] nets with electrical misses repaired"
 
 # Timing repair on the extracted wires
 # The new nets have no parasitics until they are routed (EST-0027), so the repair is optimistic
-# about them. A small setup margin, since these are the parasitics that finish reports.
-repair_timing -setup -setup_margin 0.05
+# about them. The setup margin covers what the route takes back: in run 80 the repair reached
+# +0.060 ns on the flow's extraction, and the routed result was -0.086 ns.
+unset_dont_use $sequential_masters
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin $hold_margin
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]
 
