@@ -98,10 +98,12 @@ puts "eco: [dict size $electrical_nets] nets with electrical misses repaired"
 
 # Timing repair on the extracted wires
 # The new nets have no parasitics until they are routed (EST-0027), so the repair is optimistic
-# about them. The setup margin covers what the route takes back: in run 80 the repair reached
-# +0.060 ns on the flow's extraction, and the routed result was -0.086 ns.
+# about them. The setup repair only sizes cells up and swaps pins. In run 81 it also cloned two
+# gates, their nets came back long on new guides, and setup fell from -0.063 to -0.980 ns. The
+# margin covers what the route takes back: in run 80 the repair reached +0.060 ns on the flow's
+# extraction, and the routed result was -0.086 ns.
 unset_dont_use $sequential_masters
-repair_timing -setup -setup_margin 0.2
+repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
 repair_timing -hold -hold_margin $hold_margin
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]
 
@@ -110,13 +112,17 @@ legalize_edit $block $cells
 set edited [edited_cells $block $cells]
 
 # Nets to route again
-lassign [clear_edited_nets $block $edited $pins] net_count destroyed
+# The nets of resized cells that moved at most 5 um keep their guides, as the diode nets below do.
+set kept_nets [kept_guide_nets $block $cells $edited $pins [ord::microns_to_dbu 5.0]]
+lassign [clear_edited_nets $block $edited $pins $kept_nets] net_count destroyed
 puts "eco: [llength $edited] cells new or moved, $net_count nets to route, $destroyed wires destroyed"
 
 # Guides
 # As in global routing, an overflowing block is routed on when route_overflow is "record".
 set congestion [expr {$route_overflow eq "record" ? "-allow_congestion" : ""}]
 global_route -end_incremental {*}$congestion
+set kept_destroyed [destroy_wires $block $kept_nets]
+puts "eco: [llength $kept_nets] nets of resized cells to route on their guides, $kept_destroyed wires destroyed"
 
 # Antenna diodes
 # Diodes go in at the pins over the ratio on the routed wires, and the nets they join are routed
