@@ -59,12 +59,11 @@ set pins [net_pins $block]
 global_route -start_incremental
 
 # Clock sinks
-# The slew repair may not resize a register, latch or clock gate. In run 76 it resized a
+# Neither repair may resize a register, latch or clock gate. In run 76 the slew repair resized a
 # trig_count port register, legalization moved it 84 um, and its clock net came back 1,019 um long
 # where it had been 141 um, which broke the clock slew, the port skew and the skew target. Their
-# masters are kept out of use rather than the cells held, since the repair must still buffer the
-# nets into their data pins and into the macros. The timing repair may resize them again: without
-# that, run 80's first ECO left setup at -0.086 ns on a path from a pretrigger register.
+# masters are kept out of use rather than the cells held, since the repairs must still buffer the
+# nets into their data pins and into the macros.
 set sequential_masters {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -98,12 +97,8 @@ puts "eco: [dict size $electrical_nets] nets with electrical misses repaired"
 
 # Timing repair on the extracted wires
 # The new nets have no parasitics until they are routed (EST-0027), so the repair is optimistic
-# about them. The setup repair only sizes cells up and swaps pins. In run 81 it also cloned two
-# gates, their nets came back long on new guides, and setup fell from -0.063 to -0.980 ns. The
-# margin covers what the route takes back: in run 80 the repair reached +0.060 ns on the flow's
-# extraction, and the routed result was -0.086 ns.
-unset_dont_use $sequential_masters
-repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+# about them. A small setup margin, since these are the parasitics that finish reports.
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]
 
@@ -112,17 +107,13 @@ legalize_edit $block $cells
 set edited [edited_cells $block $cells]
 
 # Nets to route again
-# The nets of resized cells that moved at most 5 um keep their guides, as the diode nets below do.
-set kept_nets [kept_guide_nets $block $cells $edited $pins [ord::microns_to_dbu 5.0]]
-lassign [clear_edited_nets $block $edited $pins $kept_nets] net_count destroyed
+lassign [clear_edited_nets $block $edited $pins] net_count destroyed
 puts "eco: [llength $edited] cells new or moved, $net_count nets to route, $destroyed wires destroyed"
 
 # Guides
 # As in global routing, an overflowing block is routed on when route_overflow is "record".
 set congestion [expr {$route_overflow eq "record" ? "-allow_congestion" : ""}]
 global_route -end_incremental {*}$congestion
-set kept_destroyed [destroy_wires $block $kept_nets]
-puts "eco: [llength $kept_nets] nets of resized cells to route on their guides, $kept_destroyed wires destroyed"
 
 # Antenna diodes
 # Diodes go in at the pins over the ratio on the routed wires, and the nets they join are routed

@@ -250,8 +250,7 @@ proc legalize_edit {block cells} {
 
 # Nets to route again
 # A net is routed again when its pins changed or when one of its cells is new, resized or moved.
-# The nets in keep are left wired, so that the incremental global route leaves their guides.
-proc clear_edited_nets {block edited pins {keep {}}} {
+proc clear_edited_nets {block edited pins} {
     set nets [dict create]
     foreach name $edited {
         foreach iterm [[$block findInst $name] getITerms] {
@@ -264,57 +263,11 @@ proc clear_edited_nets {block edited pins {keep {}}} {
     }
     set destroyed 0
     dict for {name net} $nets {
-        if {[$net getWire] eq "NULL" || $name in $keep} continue
+        if {[$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
     return [list [dict size $nets] $destroyed]
-}
-
-# Nets that keep their guides
-# A net keeps its global-route guides when it has the same pins as before and each of its cells
-# existed before and moved no more than reach (in DBU), so that the old guides still cover its pins.
-proc kept_guide_nets {block cells edited pins reach} {
-    set now [net_pins $block]
-    set kept {}
-    set candidates [dict create]
-    foreach name $edited {
-        set inst [$block findInst $name]
-        if {![dict exists $cells $name]} continue
-        lassign [dict get $cells $name] master x y
-        lassign [$inst getLocation] new_x new_y
-        if {abs($new_x - $x) + abs($new_y - $y) > $reach} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { dict set candidates [$net getName] 1 }
-        }
-    }
-    foreach name [dict keys $candidates] {
-        if {![dict exists $pins $name] || [dict get $pins $name] ne [dict get $now $name]} continue
-        set fits 1
-        foreach iterm [[$block findNet $name] getITerms] {
-            set inst [$iterm getInst]
-            set cell [$inst getName]
-            if {![dict exists $cells $cell]} { set fits 0; break }
-            if {$cell ni $edited} continue
-            lassign [dict get $cells $cell] master x y
-            lassign [$inst getLocation] new_x new_y
-            if {abs($new_x - $x) + abs($new_y - $y) > $reach} { set fits 0; break }
-        }
-        if {$fits} { lappend kept $name }
-    }
-    return $kept
-}
-
-proc destroy_wires {block names} {
-    set destroyed 0
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-    return $destroyed
 }
 
 # Nets of the electrical misses
