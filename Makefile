@@ -135,9 +135,10 @@ function:
 	exit $$status
 
 # Bench runs that preload the run counter, the decimation counters or the timebase near their ends,
-# which the sign-off's bench may not do, so they run from our own build of the testbench.
+# which the sign-off's bench may not do, so they run from our own build of the testbench. The
+# 4-lane run of seq_write needs a build of its own as well.
 preloaded:
-	scripts/run_bench.sh "+test=run_saturation" "+test=decimation_max" "+test=hi_latch"
+	scripts/run_bench.sh "+test=run_saturation" "+test=decimation_max" "+test=hi_latch" "+test=seq_write +lanes=4"
 
 ci-flow: gplace
 	status=0; \
