@@ -303,7 +303,10 @@ CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers b
                                                                                                                     0.577 ns, met (run record 22);
                                                                                                                     run 76: the ECO routed one
                                                                                                                     gated clock net again, skew
-                                                                                                                    1.000 ns (run record 24), open
+                                                                                                                    1.000 ns (run record 24); run
+                                                                                                                    80 (registers kept out of the
+                                                                                                                    ECO's slew repair): 3.035 ns,
+                                                                                                                    0.533 ns, met (run record 25)
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate
@@ -322,5 +325,6 @@ CL-10  strip B's south end at 87% of its row area at   serious   on the overflow
                                                                                                                     marker, 576 antenna nets; run
                                                                                                                     76 (run record 24): the ECO's
                                                                                                                     diodes left 119 antenna nets on
-                                                                                                                    a clean route, open
+                                                                                                                    a clean route; run 80 (run
+                                                                                                                    record 25): 125, open
 =====  ==============================================  ========  =================================================  ===============================

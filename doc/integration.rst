@@ -8,32 +8,28 @@ edge on met2 and met3, and its supply pins are the met5 straps of its power
 grid. It runs from three clocks, core_clk at 80 MHz, axi_clk at 40 MHz and
 rd_clk at 50 MHz, and it has three active-low resets.
 
-The block is not signed off. Each figure on this page names its run. Run 72
-is the best block. It keeps run 60's clean-checkout placement and run 67's
-clock tree and routes, with the detailed route continued until no router
-marker was left, and it was signed off without the ECO (see the README).
-A clean checkout rebuilds it to the byte, and run 76 is that rebuild with
-the ECO, whose figures are under Open items.
-The IR drop and clock figures below are run 67's, and run 72's sign-off
-reads the same values. The outline, the pins and the supply straps are
-those read on run 46 (release 1.1), whose floorplan script the later runs
-use unchanged. The other
-figures (port slacks, reset removal, scan shift and power) are still those of
-run 33 (release 1.0, commit a86ec9e), measured on the first outline step
-(1,453.14 x 2,325.60 um) with the same interfaces, before the window registers
-of run record 19, and they have not been measured again. Where run 33 has no
-report for a figure, the page says that it is not measured.
+The block is not signed off. Each figure on this page names its run. Run 80 is
+the latest block, the first layout of the current RTL, built by make from a
+clean checkout with its ECO, and its open items are listed at the end of this
+page. The IR drop and clock figures below are run 80's. The pin tables are
+written from run 80's final database. The outline and the supply straps are
+those read on run 46 (release 1.1), whose floorplan script the later runs use
+unchanged. The other figures (port slacks, reset removal, scan shift and power)
+are still those of run 33 (release 1.0, commit a86ec9e), measured on the first
+outline step (1,453.14 x 2,325.60 um) with the same interfaces, before the
+window registers of run record 19, and they have not been measured again. Where
+run 33 has no report for a figure, the page says that it is not measured.
 
-No route is clean. Run 33's detailed route stopped after two iterations
-with 35,566 markers, run 52's after twelve with 276, nearly all of them at
-the pin stubs of the rotated macros, run 56's after twelve with 33 in three
-small spots of the logic, run 62's after twelve with 7 and run 67's after
-twelve with 35. Run 72 routed run 67's route on to none, and its sign-off
-finds no DRC marker and no short. Every
-timing, slew and clock figure on this page rests on such a route. These are
-the clock insertion, skew and mean arrivals, the port, reset and shift
-slacks, and the timing and slew rows under Open items. The outline, the pins
-and the supply straps come from the floorplan and do not depend on the route.
+Only the latest routes are clean. Run 33's detailed route stopped after two
+iterations with 35,566 markers, run 52's after twelve with 276, nearly all of
+them at the pin stubs of the rotated macros, run 56's after twelve with 33 in
+three small spots of the logic, run 62's after twelve with 7 and run 67's after
+twelve with 35. Runs 72 and 80 routed on to none, and their sign-offs find no
+DRC marker and no short. Every timing, slew and clock figure on this page rests
+on such a route. These are the clock insertion, skew and mean arrivals, the
+port, reset and shift slacks, and the timing and slew rows under Open items.
+The outline, the pins and the supply straps come from the floorplan and do not
+depend on the route.
 
 The SRAM macros come with a typical timing view only, and part of their power
 is a set value. The paths that start or end at a macro pin, the block's power
@@ -65,7 +61,7 @@ pins, so the chip's antenna check cannot see the gates behind them.
 Pins
 ----
 
-The tables below are generated from run 52's final database by ``make
+The tables below are generated from run 80's final database by ``make
 pin-table`` (``scripts/pin_table.tcl``), and the first line of the generated
 file gives the database's checksum. The function of each port is given on the
 interface page. Positions are the centres of the pin shapes in um from the
@@ -91,11 +87,11 @@ SLVERR.
    :start-after: .. signal pins
    :end-before: .. combinational paths
 
-Two inputs reach outputs without a register. The AXI ready outputs drop at
-once when ``rst_n`` falls, as the interface page requires, and the path passes
-the reset synchronizers' bypass, which ``test_mode`` switches. The path from
-``rst_n`` falls under the 12.5 ns bound on every path from a reset pin (see
-Port budgets), and ``test_mode`` is a constant in both modes.
+Every output comes from a register. The AXI ready outputs are registers in
+axi_clk, and the core reset reaches them through a two-flop synchronizer, so
+they drop at the second ``axi_aclk`` edge after ``rst_n`` falls, or at the
+third if the synchronizer's first stage goes metastable (interface page,
+section Register interface).
 
 .. include:: pin_table.rst
    :start-after: .. combinational paths
@@ -134,18 +130,18 @@ core's full height, VGND from y 40.56 to 2,342.16 um and VPWR from y 43.28 to
 The specification allows a static IR drop of 3% per rail. In a hierarchy that
 limit is shared between the levels, since the drop in the chip's grid up to
 the block's straps and the drop in the block from the straps to its cells come
-out of the same 3%. In run 67's sign-off the block's share is at most
-12.3 mV, within the 16 mV (a third of the limit) that the specification
+out of the same 3%. In run 80's sign-off the block's share is at most
+12.0 mV, within the 16 mV (a third of the limit) that the specification
 (section Power) keeps for the block.
 
 =========  =========================  ==================================  ======
 rail       limit                      measured                            run
 =========  =========================  ==================================  ======
-VGND       3%                         0.510% (9.17 mV)                    67
-VPWR       3%                         0.686% (12.3 mV)                    67
+VGND       3%                         0.511% (9.19 mV)                    80
+VPWR       3%                         0.669% (12.0 mV)                    80
 =========  =========================  ==================================  ======
 
-In run 67 both worst points lie at x 1,358 to 1,359 um between the north-east
+In run 80 both worst points lie at x 1,358 to 1,359 um between the north-east
 flat macro (``u_bank3_peak``) and the core's north edge, at y 2,265.76 um for
 VGND and 2,268.48 um for VPWR. The analysis is static and takes each met5 strap as
 an ideal supply over its whole length, so the drop along the straps from the
@@ -175,9 +171,8 @@ axi_clk tree is much shorter and is delayed at its root (three delay cells in
 run 67) until its mean arrival matches core_clk's, so the paths between the
 two time as ordinary one-cycle paths. The cells are legalized as they go in,
 because the legalizer had spread them along the crowded AXI pins, and the
-routed axi_clk came 0.88 ns after core_clk in run 62. In run 67 it comes
-0.58 ns after core_clk at ss, against 0.14 ns at its own tree stage, which
-has not been looked into yet. The SDC times core_clk and
+routed axi_clk came 0.88 ns after core_clk in run 62. In run 80 it comes
+0.15 ns after core_clk at ss. The SDC times core_clk and
 axi_clk with no offset between their pins. Any skew between ``clk`` and
 ``axi_aclk`` at the chip level therefore comes straight off the setup and hold
 slack of those paths. No allowance for it is given, and the slack of these
@@ -190,39 +185,40 @@ SDC's derates, from the pin to every register and macro clock pin:
 =============================================  ======  ===========================  ======
 figure                                         target  measured                     run
 =============================================  ======  ===========================  ======
-core_clk insertion, latest sink                3.5 ns  3.018 ns                     67
-core_clk earliest sink                                 2.442 ns                     67
-core_clk skew, 5,623 registers and 8 macros    0.6 ns  0.577 ns                     67
-core_clk clock gates (not judged)                      2.043 to 2.587 ns            67
-core_clk insertion without derates                     2.874 ns                     67
+core_clk insertion, latest sink                3.5 ns  3.035 ns                     80
+core_clk earliest sink                                 2.502 ns                     80
+core_clk skew, 5,662 registers and 8 macros    0.6 ns  0.533 ns                     80
+core_clk clock gates (not judged)                      2.154 to 2.564 ns            80
+core_clk insertion without derates                     2.891 ns                     80
 =============================================  ======  ===========================  ======
 
-Both meet their targets, and the clock slew at tt (145.6 ps at worst) meets
-the sign-off's 150 ps limit. The port budgets are not counted from the pins
+Both meet their targets. The clock slew at tt misses the sign-off's 150 ps
+limit on one gated net, 164.9 ps at six registers of ``u_channel3`` (see
+Open items). The port budgets are not counted from the pins
 but from the mean arrival of each clock at the block's registers, which the
 sign-off reports as follows:
 
 =========  ========  ========  ========  ==============  =======================  ======
 clock      ss        tt        ff        port registers  port skew at ss          run
 =========  ========  ========  ========  ==============  =======================  ======
-core_clk   2.604 ns  1.447 ns  0.954 ns  378             0.189 ns (at most 0.5)   67
-axi_clk    3.181 ns  1.685 ns  1.083 ns  83              0.102 ns (at most 0.75)  67
-rd_clk     4.606 ns  2.534 ns  1.658 ns  83              0.287 ns (at most 0.6)   67
+core_clk   2.621 ns  1.457 ns  0.961 ns  376             0.179 ns (at most 0.5)   80
+axi_clk    2.774 ns  1.479 ns  0.968 ns  83              0.120 ns (at most 0.75)  80
+rd_clk     4.750 ns  2.607 ns  1.702 ns  83              0.331 ns (at most 0.6)   80
 =========  ========  ========  ========  ==============  =======================  ======
 
 A neighbour that exchanges data with the block is balanced to these figures.
 Its registers must see the clock edge when the block's registers see it, and
 the chip's tree must therefore reach the neighbour's clock pins later than the
 block's clock pin, by the block's mean arrival. For example, the deserializer
-that drives the sample bus is clocked 2.60 ns (ss, run 67) after the edge at
+that drives the sample bus is clocked 2.62 ns (ss, run 80) after the edge at
 ``clk``, and then has the whole 5.0 ns of the sample bus's input budget for its
 clock-to-output delay and the wire. The memory controller and any other unit on
 a block port balances the same way to the clock of its port, core_clk for the
 trigger outputs, axi_clk for the AXI port and rd_clk for the readout port. A
 neighbour clocked earlier loses the difference from its budget.
 
-In run 67 the port registers of each clock lie within the sign-off's limits
-at every corner, rd_clk's with the least room (0.287 ns against 0.6 ns at
+In run 80 the port registers of each clock lie within the sign-off's limits
+at every corner, rd_clk's with the least room (0.331 ns against 0.6 ns at
 ss).
 
 In scan shift the tester drives all three clock pins at 25 MHz. core_clk and
@@ -368,35 +364,35 @@ So the IR drop figures above, and the paths that start or end at a macro pin
 Open items
 ----------
 
-Run 76 is the latest block, built by make from a clean checkout with its
-ECO, which repaired hold and placed antenna diodes. With the open list
-brought to its figures, its sign-off is open rather than failed (see the
-README). Routing, DRC and LVS pass, and setup and hold are met. The antenna
-check is open on long met4 wires that would need more than four diodes, the
+Run 80 is the latest block, built by make from a clean checkout with its
+ECO, which repaired hold and slew and placed antenna diodes. With the open
+list brought to its figures, its sign-off is open rather than failed (see
+the README). Routing, DRC and LVS pass, hold is met, and the clock tree
+meets its insertion, skew and port-skew targets. Setup misses on two
+endpoints of the sequencer's pre-trigger fill step, the antenna check is
+open on long met3 and met4 wires that would need more than four diodes, the
 electrical check on wires that the router took round strip B's full parts,
-the clocks check on one clock net that the ECO routed again the long way
-round, and the goals check on the die area. Of the project's own checks, the
-clock check fails on skew from that same net, and the stage margins check
-fails on clock-gate enables, whose gates the tree stage copies after
-placement. Run 72, the same route without the ECO, met the clock targets but
-had 576 antenna nets and one hold miss. The items that bear on integration
-are these.
+the clocks check on the slew of one gated clock net, and the goals check on
+the die area. Of the project's own checks, the stage margins check fails on
+clock-gate enables, whose gates the tree stage copies after placement. The
+items that bear on integration are these.
 
 ========================  =========================================================  ======
 figure                    value                                                      run
 ========================  =========================================================  ======
-setup                     +0.061 ns at ss, met                                       76
-hold                      +0.036 ns at ff and +0.049 ns at tt, met                   76
-slew and capacitance      338 pins over 0.75 ns at ss (up to 6.96 ns at an SRAM      76
-                          read address), 75 at tt and 54 at ff, and 19
+setup                     -0.086 ns at ss on 2 endpoints inside the block, missed;   80
+                          every port path met
+hold                      +0.049 ns at ff and +0.122 ns at tt, met                   80
+slew and capacitance      379 pins over 0.75 ns at ss (up to 6.94 ns at an SRAM      80
+                          read address), 115 at tt and 64 at ff, and 25
                           capacitance misses at ss
-clock                     553.8 ps of slew at tt on 5 ``trig_count`` register        76
-                          clock pins, core_clk port skew 0.670 ns, core_clk skew
-                          1.000 ns with the SDC's derates
-route                     no detailed-route markers, no DRC markers, LVS clean;      76
-                          global-route overflow of 187 after repair (run 67)
-antenna                   119 nets over an antenna rule                              76
-die area                  3,556,356 um2 against the goal of 3,192,024 um2            76
+clock                     164.9 ps of slew at tt on 6 register clock pins of         80
+                          ``u_channel3/width_lo_clk_1``; port skews and core_clk
+                          skew within their targets
+route                     no detailed-route markers, no DRC markers, LVS clean;      80
+                          global-route overflow of 182 after repair
+antenna                   125 nets over an antenna rule                              80
+die area                  3,556,356 um2 against the goal of 3,192,024 um2            80
 ========================  =========================================================  ======
 
 Output slew was last listed separately on run 52 (up to 1.60 ns at ss on 82
@@ -407,8 +403,8 @@ Views
 
 Each view is rebuilt by a make target from the checkout. The targets follow
 the content of their inputs, so a target reruns only the stages whose inputs
-changed. From a clean checkout ``make signoff`` took 117 minutes on 14 threads
-(run 52). ``THREADS`` sets the thread count, and the files are written under
+changed. From a clean checkout ``make droute`` took 103 minutes on 12
+threads and ``make signoff`` after it 53 minutes on 14 threads (run 80). ``THREADS`` sets the thread count, and the files are written under
 ``build/flow``.
 
 ===================  ===================================================  ==================

@@ -87,6 +87,9 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 77   ECO, diodes on old guides   ECO, refused        +0.059    0.000     +0.037  154         --      30.2%          24
 78   ECO, antenna buffers        ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          24
 79   ECO, larger repair buffers  ECO route, stopped  +0.070    0.000     -0.040  154         --      30.2%          24
+80   clean checkout, 3682faf     sign-off            -0.086    -0.114    +0.049  153         0       30.4%          25
+81   ECO, setup margin 0.2       ECO, routed         -0.980    -6.324    +0.048  153         --      30.4%          25
+82   ECO, sizing only            ECO, routed         -0.100    -0.144    +0.048  153         --      30.4%          25
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -200,3 +203,11 @@ clean clone of commit 908c62a on 8 threads, and then ``make signoff`` in the
 same folder at commit eddec4f on 14 threads, which reran only the ECO and
 what follows it (a first try at commit eec4e97 had its ECO refused); figures
 as for run 28.
+Runs 80 to 82 are in run record 25, on the RTL of commit 3682faf. Run 80 is
+``make droute`` from a clean clone of commit 843918f with that RTL on 12
+threads, and then ``make signoff`` in the same folder at commit 3c8a5b7 on
+14 threads, which reran only the ECO and what follows it (a first try at
+commit 8221edf stopped in the ECO's slew repair); figures as for run 28.
+Runs 81 and 82 ran the ECO on run 80's route in clean clones with its build
+folder copied (commits b6a58d1 and 384425f, 12 and 14 threads), and their figures are the flow's
+extraction after the ECO, with hold at ff.

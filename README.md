@@ -10,121 +10,101 @@ AXI4-Lite. It is one flat block on sky130hd with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, built with our own Yosys and
 OpenROAD Tcl flow.
 
-![placed cell density of run 67, column R with units in its gaps, column U in pairs](runs/22_run67_placement_density.png)
+![placed cell density of run 80, column R with units in its gaps, column U in pairs](runs/25_run80_placement_density.png)
 
-**Status: not signed off.** The latest block is run 76, `make signoff`
-from a clean checkout (next section). With its open list the sign-off gives
-SIGNOFF OPEN on antenna, electrical, clocks and the die-area goal. Setup and
-hold are met (+0.061 ns at ss, +0.036 ns at ff), routing, DRC and LVS pass,
-and the ECO's diodes took the antenna nets from 576 to 119. But the ECO's
-slew repair moved a port register, and the clock net to it was routed again
-the long way round: five `trig_count` registers see 553.8 ps of clock slew
-at tt, and core_clk skew is 1.000 ns against 0.6 ns. Run 72 (same
-placement, tree and route, without the ECO) met the clock targets but had
-576 antenna nets and a hold miss of 0.020 ns. Open on both are the slew and
-capacitance misses, which are wires that the router took round strip B's
-full parts, the stage margins and the die-area goal. A clean checkout
-rebuilds the route to the byte: run 76 gave run 67's detailed route and run
-72's continued route with the same checksums.
+**Status: not signed off.** The latest block is run 80, the first layout of
+the RTL with the three repairs of commit 3682faf (A_THEN_B after a `SEQ`
+write, the AXI ready outputs at a core reset, and the HI registers latched
+by the LO read), built by make from a clean checkout (next section). With
+its open list the sign-off gives SIGNOFF OPEN on antenna, slack, clocks,
+electrical and the die-area goal. Hold is met (+0.049 ns at ff), routing,
+DRC and LVS pass, the core_clk insertion and skew meet their targets (3.035
+and 0.533 ns), and the port skews pass. Setup misses by 0.086 ns at ss on 2
+endpoints, a path through the sequencer's pre-trigger fill step that the
+route left at -0.063 ns and the ECO's route made worse. Six registers on one
+gated clock net see 164.9 ps of clock slew at tt against 150 ps. The ECO's
+diodes took the antenna nets from 580 to 125. Open as before are the slew
+and capacitance misses, which are wires that the router took round strip
+B's full parts, the stage margins and the die-area goal.
 
 Three floorplans at the outline frozen at RTL freeze overflowed in global
 routing, the last of them the third floorplan of run 24 (23,829). The
 outline then grew at 1.6 by the steps that the routing demand asks for,
 11.4% more die area in all (section Outline below). On it the detailed
 route came down from 35,566 markers after two iterations (release 1.0, run
-33) to 33 after twelve (run 56), and to none in run 72. Runs 58 to 62 added
-a per-layer wire capacitance fitted to OpenRCX, a slew margin, a shorter
-sequencer path and the and2_0 as a don't-use cell
+33) to 33 after twelve (run 56), and to none in runs 72 and 80. Runs 58 to
+62 added a per-layer wire capacitance fitted to OpenRCX, a slew margin, a
+shorter sequencer path and the and2_0 as a don't-use cell
 (runs/21_capacitance_antennas.rst). Runs 63 to 67 rebuilt the core_clk root
 with lead drivers and relays at column R's crossings, made the trunk's own
 nets clock nets, legalized the axi_clk delay cells as they go in, and
 repaired antennas by jumpers on the overflowing global route
-(runs/22_clock_root_antennas_eco.rst), and runs 74 to 79 put antenna diodes
-into the ECO (runs/24_eco_antennas.rst). The open items and their figures
-are in `signoff/pending`, and run 76's recorded figures in
+(runs/22_clock_root_antennas_eco.rst), runs 74 to 79 put antenna diodes
+into the ECO (runs/24_eco_antennas.rst), and runs 80 to 82 laid out the
+repaired RTL (runs/25_rtl_repairs.rst). The open items and their figures
+are in `signoff/pending`, and run 80's recorded figures in
 `runs/signoff.csv`, which the sign-off command writes.
 
-What is closed on run 76: the RTL passes its testbench (the two preloaded
-runs included), coverage and mutants; setup and hold; routing, DRC and LVS;
-static IR drop is 0.70%; the correlation of the flow's wire R and C with
-OpenRCX; scan shifts through all 18 chains of the final netlist, and the
-four-state reset check passes. What is open: 119 antenna nets, slew and
-capacitance, the clock slew, port skew and skew on one rerouted clock net,
-the stage margins and the die-area goal. The hand-off views of run 76 build
-and pass their own check at every mode and corner.
+What is closed on run 80: the RTL passes its testbench (the three preloaded
+runs and the 4-lane run included), coverage and mutants; hold; routing, DRC
+and LVS; the clock tree's insertion and skew and the port skews; static IR
+drop is 0.67%; the correlation of the flow's wire R and C with OpenRCX;
+scan shifts through all 18 chains of the final netlist, the four-state reset
+check and the AXI reset check pass. What is open: setup on 2 endpoints, 125
+antenna nets, slew and capacitance, the clock slew on one gated net, the
+stage margins and the die-area goal. The hand-off views of run 80 build and
+pass their own check at every mode and corner.
 
-## Run 76, from a clean checkout
+## Run 80, from a clean checkout
 
-Run 76 is `make droute THREADS=8` in a fresh clone of commit 908c62a with an
-empty HOME, then `make signoff THREADS=14` in the same folder at commit
-eddec4f, which reran only the ECO and the stages after it, since the content
-of every earlier stage's inputs was unchanged (run record 24). Its ECO
-repaired hold and the slew of the failing nets and placed 711 diodes at the
-pins over the antenna ratio, and 388 more in two antenna rounds. Its three
-routes each ended with no marker.
-With the open list brought to its figures the sign-off with `--record`,
-which wrote `runs/signoff.csv`, gives
+Run 80 is `make droute THREADS=12` in a fresh clone of commit 843918f with
+an empty HOME and the repaired RTL of commit 3682faf in its working tree,
+then `make signoff THREADS=14` in the same folder at commit 3c8a5b7, which
+reran only the ECO and the stages after it. The RTL bytes are those of
+3682faf, so a checkout of the head rebuilds the same stages. The flow is
+run 76's, apart from the ECO, which keeps the kit's register, latch and
+clock-gate cells out of its repairs (run record 25). The detailed route
+ended its twelve iterations with 44 markers and the continued route with
+none, and the ECO's three routes each ended with none. With the open list
+brought to its figures the sign-off with `--record`, which wrote
+`runs/signoff.csv`, gives
 
 ```
-SIGNOFF OPEN tae (not signed off): 24 passed; open: antenna, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN tae (not signed off): 23 passed; open: antenna, slack, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
 The `--release` form was not run. Of our own checks the floorplan check,
-correlation (met4 C at -6.7% the largest), the four-state check (64 of 64)
-and the scan shift through all 18 chains pass. The clock check fails on
-skew (1.000 ns), and the stage margins fail with 36, 44 and 0 of the 200
-worst endpoints outside. The views check passes at all four modes and
-corners, and the backend bad inputs catch 13 of 14, the stage-margin case
-not, while the plain block fails that check. `make signoff` itself exits
-with an error, since the sign-off in it still had run 72's open list and
-failed on the slack row that no longer held anything and on the new clock
-misses.
+correlation (met4 C at -6.7% the largest), the four-state check (64 of 64),
+the AXI reset check (6,100 of 6,100), the clock check (insertion 3.035 ns,
+skew 0.533 ns) and the scan shift through all 18 chains pass. The stage
+margins fail with 91, 110 and 0 of the 200 worst endpoints outside. The
+views check passes at all four modes and corners, and the backend bad
+inputs catch 13 of 14, the stage-margin case not, while the plain block
+fails that check. `make signoff` itself exits with an error, since its
+sign-off ran with run 76's open list.
+
+Runs 81 and 82 ran the ECO again on run 80's route in copies of its folder,
+with a larger setup margin, and neither came back better: -0.980 ns and
+-0.100 ns at ss on the flow's extraction. The head's ECO is run 80's.
 
 | row | figure |
 |---|---|
 | `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
-| `tae:antenna` | 119 nets over the ratio, long met4 wires into small gates that would need more than four diodes each |
-| `tae:electrical` | 338 slew misses at ss (75 at tt, 54 at ff) and 19 capacitance misses |
-| `tae:clocks` | 553.8 ps of clock slew at tt on 5 pins, core_clk port skew 0.670 ns, on one clock net that the ECO routed again |
-| `clock_tree` | core_clk skew 1.000 ns against 0.6 ns, insertion 3.443 ns, from the same net |
-| `stage_margins` | 36, 44 and 0 of the 200 worst endpoints outside the place, tree and global-route margins |
+| `tae:antenna` | 125 nets over the ratio, long met3 and met4 wires into small gates and 18 SRAM pins |
+| `tae:slack` | setup -0.086 ns at ss on 2 endpoints, `acq_pretrig[7]_reg` to `fill_count[23]_reg` |
+| `tae:electrical` | 379 slew misses at ss (115 at tt, 64 at ff) and 25 capacitance misses |
+| `tae:clocks` | 164.9 ps of clock slew at tt on the 6 registers of `u_channel3/width_lo_clk_1`; port skews pass |
+| `stage_margins` | 91, 110 and 0 of the 200 worst endpoints outside the place, tree and global-route margins |
 | `backend_cases` | 13 of 14 bad inputs caught, the stage-margin case cannot be told apart while the plain block fails |
 
-## Run 72
+Run 76 (the frozen RTL, run record 24) gave SIGNOFF OPEN on antenna,
+clocks, electrical and the die-area goal, with setup +0.061 ns, 119
+antenna nets and core_clk skew 1.000 ns from one clock net that its ECO
+routed again. Run 72 (run 67's route continued, without the ECO) met the
+clock targets, with 576 antenna nets and a hold miss of 0.020 ns. Their
+figures stay in the run table.
 
-Run 72 is not a release. It is `make droute` on 14 threads in a copy of run
-67's folder, which ran only the new stage `droute_polish` (commit 42b60e8)
-on run 67's detailed route; the synthesis, floorplan and placement are run
-60's and the tree and routes run 67's, whose content stamps match the
-head's. It took 1,058 s and ended with no router marker:
-
-```
-[INFO DRT-0195] Start 21st stubborn tiles iteration.
-[INFO DRT-0199]   Number of violations = 0.
-```
-
-Then `make -o build/flow/7_eco.odb final views` took that route as the
-ECO's output, with the ECO left out, and the sign-off and our own checks ran
-on it as run record 23 says. With the open list brought to its figures the
-sign-off with `--record`, which wrote `runs/signoff.csv`, gives
-
-```
-SIGNOFF OPEN tae (not signed off): 24 passed; open: antenna, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
-```
-
-The `--release` form was not run on it. The open rows of its sign-off, with
-their run 72 figures:
-
-| row | figure |
-|---|---|
-| `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
-| `tae:antenna` | 576 nets over the ratio, after jumpers on the global route; the ECO's diodes took them to 92 in run 76, whose route its stage refused for 15 shorts |
-| `tae:slack` | setup met; hold -0.020 ns at tt and -0.017 ns at ff on one endpoint, `scan_in[17]` into a read register of `u_bank1_sample`; the ECO met hold in run 76 (+0.033 ns at ff on the flow's extraction) |
-| `tae:electrical` | 352 slew misses at ss (46 at tt, 17 at ff) and 3 capacitance misses, without the ECO; the ECO's repair of the failing nets left 322 of 328 on the flow's extraction (run 76) |
-| `stage_margins` | 36, 45 and 0 of the 200 worst endpoints outside the place, tree and global-route margins; the worst are clock-gate enables, whose gates the tree stage copies (98 into 557) |
-| `backend_cases` | 13 of 14 bad inputs caught, the stage-margin case cannot be told apart while the plain block fails |
-
-## Runs 58 to 79
+## Runs 58 to 82
 
 Runs 58 to 62 tested the capacitance, slew margin and antenna changes on
 clean clones (run record 21). The antenna repair on the overflowing route
@@ -149,18 +129,23 @@ antenna buffers in front of the pins that need more than four diodes, and
 run 79 larger repair buffers. Run 76 rebuilt the block from a clean
 checkout. Its first ECO was refused for 15 shorts at two diodes that stood
 700 um from their pins, and its second, with such diodes taken out, routed
-clean.
+clean. Runs 80 to 82 laid out the repaired RTL (run record 25). Run 80
+placed, routed and signed off the block from a clean clone. Its first ECO
+stopped in the slew repair, which could not buffer into a macro held as a
+cell on a clock net, and its second kept the register, latch and
+clock-gate cells out of the repairs. Runs 81 and 82 ran the ECO on run 80's
+route with larger setup margins and came back worse.
 
-| figure | run 56 | run 62 | run 66 | run 67 | run 72 | run 76 |
+| figure | run 56 | run 62 | run 67 | run 72 | run 76 | run 80 |
 |---|---|---|---|---|---|---|
-| setup WNS at ss, final (ns) | -0.513 | -0.083 | -0.001 | +0.070 | +0.070 | +0.061 |
-| hold WNS, worst corner (ns) | +0.040 | -0.002 | +0.022 | -0.020 | -0.020 | +0.036 |
-| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.024 / 0.673 | 3.018 / 0.577 | 3.018 / 0.577 | 3.443 / 1.000 |
-| clock slew at tt (ps) | 146.9 | 143.2 | 156.5 | 145.6 | 145.6 | 553.8 |
-| global route overflow before / after repair | 118 / 188 | 215 / 285 | 202 / 190 | 154 / 187 | 154 / 187 | 154 / 187 |
-| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 19 / 7 / 4 | 35 / 4 / 7 | 0 / 0 / 0 | 0 / 0 / 0 |
-| slew misses at ss | 2,259 | 352 | 333 | 349 | 352 | 338 |
-| antenna nets | 701 | 699 | 570 | 576 | 576 | 119 |
+| setup WNS at ss, final (ns) | -0.513 | -0.083 | +0.070 | +0.070 | +0.061 | -0.086 |
+| hold WNS, worst corner (ns) | +0.040 | -0.002 | -0.020 | -0.020 | +0.036 | +0.049 |
+| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.018 / 0.577 | 3.018 / 0.577 | 3.443 / 1.000 | 3.035 / 0.533 |
+| clock slew at tt (ps) | 146.9 | 143.2 | 145.6 | 145.6 | 553.8 | 164.9 |
+| global route overflow before / after repair | 118 / 188 | 215 / 285 | 154 / 187 | 154 / 187 | 154 / 187 | 153 / 182 |
+| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 35 / 4 / 7 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
+| slew misses at ss | 2,259 | 352 | 349 | 352 | 338 | 379 |
+| antenna nets | 701 | 699 | 576 | 576 | 119 | 125 |
 
 ## Release 1.2
 
@@ -209,33 +194,33 @@ at ss. Its figures stay in run record 16 and in the run table.
 
 ## Targets and results
 
-Run 76 is the latest block above, and figures are its sign-off's on the
-extracted final block unless noted. Its placement is run 60's, and its tree,
-global route and detailed route are run 67's, rebuilt to the byte.
+Run 80 is the latest block above, and figures are its sign-off's on the
+extracted final block unless noted.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample rate per channel | 640 MS/s, every cycle | 640 | run 76, bench `test=workload` |
-| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 76, bench `test=workload` |
-| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 76, bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.51 ns, after the tree +0.26 ns, after global routing -0.32 ns; final +0.061 ns | runs 60, 67 and 76 |
-| hold | 0.05 ns uncertainty, every corner | +0.036 ns at ff, +0.049 ns at tt | run 76 |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.443 ns, 1.000 ns over 5,631 registers and macros, missed (run 72: 3.018 ns, 0.577 ns) | run 76, `scripts/clock_tree.tcl` |
-| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | core_clk 0.670 ns on 5 of 378, missed (run 72: 0.189 ns) | run 76, sign-off |
-| clock slew | 150 ps at tt | 553.8 ps on 5 pins, missed (run 72: 145.6 ps) | run 76, sign-off |
-| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 76 |
-| starting utilization | 46% at RTL freeze | 30.2% of 314,708 um2 on the grown outline | run 76 |
-| placed cells | about 38,000 | 35,317 with taps (16 lanes) | run 76, sign-off |
-| global route overflow | none | 154 before repair, 187 after | run 76 (run 67's global route) |
-| detailed route | no violations | no router markers, no DRC markers, LVS clean; 119 antenna nets | run 76, sign-off |
-| static IR drop | 3% per rail | 0.70% (12.6 mV) | run 76, sign-off |
-| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.7% | run 76, `scripts/correlation.tcl` |
-| stage margins, 200 worst endpoints | within each stage's margin | 36, 44 and 0 outside (place, tree, global route) | run 76, `scripts/stage_margins.tcl` |
-| coverage, lines and branches | 90% | 99.8%, 98.8% | run 76, sign-off `coverage` |
-| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor cannot reach a port under the minimum reset lengths) | run 76, sign-off `mutants` |
-| no control output unknown after each reset | all | 64 of 64 checks | run 76, `scripts/four_state.sh` |
-| scan shift through every chain | 18 chains | 18 of 18 on run 76's final netlist | run 76, `scripts/scan_shift.sh` |
-| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 76, `scripts/check_views.tcl` |
+| sample rate per channel | 640 MS/s, every cycle | 640 | run 80, bench `test=workload` |
+| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 80, bench `test=workload` |
+| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 80, bench `test=workload` |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.21 ns, after the tree -0.06 ns, after global routing -0.37 ns, after the detailed route -0.063 ns; final -0.086 ns on 2 endpoints, missed | run 80 |
+| hold | 0.05 ns uncertainty, every corner | +0.049 ns at ff, +0.122 ns at tt | run 80 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.035 ns, 0.533 ns over 5,670 registers and macros | run 80, `scripts/clock_tree.tcl` |
+| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | core_clk 0.179 ns, axi_clk 0.120 ns, rd_clk 0.331 ns at ss | run 80, sign-off |
+| clock slew | 150 ps at tt | 164.9 ps on 6 pins of one gated clock net, missed | run 80, sign-off |
+| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 80 |
+| starting utilization | 46% at RTL freeze | 30.4% of 316,176 um2 on the grown outline | run 80 |
+| placed cells | about 38,000 | 35,460 with taps (16 lanes) | run 80, sign-off |
+| global route overflow | none | 153 before repair, 182 after | run 80 |
+| detailed route | no violations | no router markers, no DRC markers, LVS clean; 125 antenna nets | run 80, sign-off |
+| static IR drop | 3% per rail | 0.67% (12.0 mV) | run 80, sign-off |
+| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.7% | run 80, `scripts/correlation.tcl` |
+| stage margins, 200 worst endpoints | within each stage's margin | 91, 110 and 0 outside (place, tree, global route) | run 80, `scripts/stage_margins.tcl` |
+| coverage, lines and branches | 90% | 99.8%, 99.4% | run 80, sign-off `coverage` |
+| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor, `request_sent` without its reset, cannot reach a port under the minimum reset lengths) | run 80, sign-off `mutants` |
+| no control output unknown after each reset | all | 64 of 64 checks | run 80, `scripts/four_state.sh` |
+| one response for each AXI handshake around a core reset | all | 6,100 of 6,100 checks | `scripts/axi_reset.sh` on commit 3682faf |
+| scan shift through every chain | 18 chains | 18 of 18 on run 80's final netlist | run 80, `scripts/scan_shift.sh` |
+| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 80, `scripts/check_views.tcl` |
 
 ## RTL freeze
 
@@ -253,10 +238,11 @@ follows from the frozen netlist by the 46% rule of the specification:
 | starting utilization | 46.0% |
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test (runs/09_rtl_freeze.rst). Six have been made since, each with
-its report in the commit and in the run record (runs/12_third_floorplan.rst,
-runs/19_window_register.rst, runs/20_sequencer_timing.rst and
-runs/21_capacitance_antennas.rst):
+failing test (runs/09_rtl_freeze.rst). Seven have been made since, each with
+its report or failing tests in the commit and in the run record
+(runs/12_third_floorplan.rst, runs/19_window_register.rst,
+runs/20_sequencer_timing.rst, runs/21_capacitance_antennas.rst and
+runs/25_rtl_repairs.rst):
 
 | change | reason | commit |
 |---|---|---|
@@ -266,12 +252,13 @@ runs/21_capacitance_antennas.rst):
 | window parts registered in the channels before the chain | the select fanout and the chain took 12.3 ns at ss on the routed block (run 46, -0.92 ns) | 481e70f |
 | sequencer decision by thermometer code, record end and hand-over without `state_next`, word count in two halves | the worst 18 setup endpoints of the routed block, -0.89 ns at ss (run 52); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh` | a4e9256, 6684c5e |
 | `remaining` subtracts the event total in its low 4 bits only, `fill_count` adds the decimation in its low 17 bits only, each with the upper part's step ready early | the worst 15 setup endpoints of run 56 (-0.513 ns at ss); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh` | 0a66a35 |
+| one A_THEN_B seen bit per channel, the AXI ready outputs from a synchronizer of the core reset in axi_clk with the response two cycles later, and the HI registers latched by the LO read | three tests that fail on the frozen RTL: `test=seq_write` (trigger at 2,850 where the rule gives 2,913), `scripts/axi_reset.sh` (no response to a completed handshake when `rst_n` falls 0.5 to 5.9 ns before the edge) and `test=hi_latch` (`TRIG_COUNT_HI` 0x1 after `TRIG_COUNT_LO` 0xFFFFFFF8) | 3682faf |
 
 The first three bring the synthesized area to 306,562 um2. Since commit 99f3079 synthesis also
 leaves out the a222oi_1 cell, whose pins the detailed router could not reach (run record 18), for
 306,996 um2, and the window registers bring it to 314,776 um2 (314,905 um2 in run 56). With the
 sequencer change of 0a66a35 and the and2_0 kept out of synthesis (commit 670b6de) it is 314,708 um2
-(run 60).
+(run 60), and with the repairs of 3682faf 316,176 um2 in 27,169 cells (run 80).
 
 ## Outline
 
@@ -320,16 +307,17 @@ project's sign-off. Only its SIGNOFF PASS counts as signed off.
     make pictures      # density and congestion pictures of the global route
 
 The test command is `make test`. It runs `signoff run signoff/tae.toml
---only lock,design,bench,coverage,mutants`, the two preloaded bench runs
-(`make preloaded`), the flow through global
-placement with its constraint checks, `signoff run --early` on the placed
-database, the floorplan and scan check, the four-state reset simulation and
-the scan shift simulation on a netlist written from the global placement.
+--only lock,design,bench,coverage,mutants`, the three preloaded bench runs
+and the 4-lane run of `test=seq_write` (`make preloaded`), the flow through
+global placement with its constraint checks, `signoff run --early` on the
+placed database, the floorplan and scan check, the four-state reset
+simulation, the AXI reset simulation and the scan shift simulation on a
+netlist written from the global placement.
 CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit 4fcf720 with an empty HOME, `.ci/run` passed in 320 s.
+fresh clone of commit 3682faf with an empty HOME, `.ci/run` passed in 254 s.
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
@@ -341,15 +329,17 @@ endpoints, macro legality, supply pins). Each is seen to fail on the bad
 inputs in `tests/cases` (`scripts/check_cases.sh`). So are
 `scripts/four_state.sh` (Icarus, every flop unknown at the start, each reset
 alone and all together at its minimum length, every control output checked)
-and `scripts/scan_shift.sh` (patterns through every chain traced from the
-netlist, all three clocks at 25 MHz). `scripts/clock_tree.tcl` (core_clk insertion and skew over every sink, the
+`scripts/axi_reset.sh` (Icarus, the core reset falling around AXI
+handshakes with the ready outputs seen through 6 ns and 0 ns of outside
+path) and `scripts/scan_shift.sh` (patterns through every chain traced from
+the netlist, all three clocks at 25 MHz). `scripts/clock_tree.tcl` (core_clk insertion and skew over every sink, the
 eight `clk0` pins included), `scripts/correlation.tcl` (per-layer wire R and
 C against OpenRCX) and `scripts/stage_margins.tcl` (routed slack of the 200
 worst endpoints against each stage's estimate and margin) run in
 `make signoff`, with their bad inputs in `scripts/check_backend_cases.sh`.
 The clock-tree check judges the registers' and macros' clock pins and reports
 the clock gates' CLK pins apart, since a gate is a node inside the tree. On
-run 72's final block the backend bad inputs catch 13 of 14. The stage-margin
+run 80's final block the backend bad inputs catch 13 of 14. The stage-margin
 case cannot be told apart while the plain block already fails that check,
 and the met4 correlation case, missed in the same way up to run 56, is caught
 now that the block passes correlation.
@@ -370,20 +360,21 @@ the pins. With the trigger pins in the east edge's corners it passes on runs
 28 and 33 at every mode and corner. `make signoff` runs the check after the
 project's own checks.
 
-`make signoff` from a clean checkout took 117 minutes on 14 threads in run 52,
-24 of them in global placement and 54 in the twelve detailed-route
-iterations (116 minutes in run 46, 96 in run 33 with two iterations). The
-detailed route now goes on in a stage of its own (`droute_polish`) until no
-marker is left or 40 more iterations have run, which took 1,058 s on 14
-threads in run 72. That stage has not yet run within a clean-checkout `make
-signoff`.
+In run 80 `make droute` from a clean checkout took 6,168 s on 12 threads,
+of which 1,618 s in global placement, 2,100 s in the twelve detailed-route
+iterations and the rest mostly in the continued route (`droute_polish`, 21
+iterations), and `make signoff` after it took 3,163 s on 14 threads, of
+which 1,455 s in the ECO (137 s for the edit, 1,318 s for its routes), about
+640 s in the sign-off run and the rest in
+the views and our own checks.
 
 ## Verification
 
 The self-checking testbench (`tb/tae_tb.sv`, with the reference model
-`tb/tae_model.sv`) was written from the interface page. Its twelve runs
-take about 30 s together in Verilator (`scripts/run_bench.sh` runs them
-outside the sign-off, which runs the first ten).
+`tb/tae_model.sv`) was written from the interface page. Its fifteen runs
+take about 20 s together in Verilator, after two builds of about 20 s each
+(`scripts/run_bench.sh` runs them outside the sign-off, which runs the
+first eleven).
 
 | run | what it checks |
 |---|---|
@@ -395,10 +386,15 @@ outside the sign-off, which runs the first ten).
 | `test=flush` | flush in every state, with `rd_ready` low and high, abort beats |
 | `test=reset_core`, `test=reset_readout`, `test=reset_axi` | each reset alone mid-traffic, at its minimum length, from a random state, swept over the cycles of a transfer and of the hand-over, all three together |
 | `test=axi` | every register, byte strobes, ordering, back-to-back `CMD` and `EVENTS` accesses |
+| `test=seq_write` | `SEQ` written to A_THEN_B during a record after events of the old `SRC_A`, and after an event of the new one; also on a run-time copy of the RTL with `MAC_LANES` = 4 (`+lanes=4`, in `make preloaded`) |
 | `test=run_saturation` | pulses of 2^24-3 to 2^24+300 samples ending at each of the 8 positions, with the run count preloaded near 2^24: WIDTH and GLITCH at limits 2^24-2 and 2^24-1, WIDTH from 0 to 2^24-1, negative WIDTH (`make preloaded`, since it writes RTL registers) |
 | `test=decimation_max` | D of 65,536 with each bank's words left and write address preloaded, the last word of the sample bank and of the peak bank and one word before each, all four channels (`make preloaded`, since it writes RTL registers) |
+| `test=hi_latch` | the timebase preloaded near 2^32, each LO register read below 2^32 and its HI register after a trigger and a new record past it (`make preloaded`, since it writes RTL registers) |
 
-A pulse longer than 2^24 samples and a whole record at decimation by 65,536
-would take 2.1 and 16.7 million cycles, so those two runs preload the
-counters near their ends and start from there. `make test` runs them after
-the sign-off's bench. Scan and `test_mode` are not simulated in the bench.
+A pulse longer than 2^24 samples, a whole record at decimation by 65,536
+and a timebase past 2^32 samples would take 2.1, 16.7 and 537 million
+cycles, so those three runs preload the counters near their ends and start
+from there. `make test` runs them after the sign-off's bench. Scan and
+`test_mode` are not simulated in the bench. A core reset inside an AXI
+handshake needs delays on the master's side, which a zero-delay bench
+cannot give, so `scripts/axi_reset.sh` checks it in Icarus.
