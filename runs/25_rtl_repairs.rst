@@ -1,10 +1,10 @@
-Runs 80 to 82: three RTL repairs, laid out again
+Runs 80 to 83: three RTL repairs, laid out again
 ================================================
 
 Three defects of the frozen RTL were found by reading the rules of the
 interface page against the RTL. Each now has a test that fails on the frozen
 RTL (commit 843918f), and the repairs went into one RTL change (commit
-3682faf), which run 80 laid out from a clean checkout. Runs 81 and 82 ran
+3682faf), which run 80 laid out from a clean checkout. Runs 81 to 83 ran
 the ECO again on run 80's route.
 
 The defects and their tests
@@ -171,9 +171,30 @@ guides all the same. Commit c62b72b puts run 80's ECO back, so that make
 rebuilds the block of record. What the ECO cannot do by sizing could be
 done by skew: the 25 ``fill_count`` registers are clocked through the four
 copies of ``u_fill_gate``, the paths that they launch have 1.9 ns of slack
-or more outside their own loop, and hold into them has 0.16 ns at ff, so a
-clock buffer of about 0.15 ns in front of those gates would cover the miss.
-That was not tried.
+or more outside their own loop, and hold into them has 0.16 ns at ff (0.68
+ns at the gates' enables), so a clock buffer of about 0.15 ns in front of
+those gates would cover the miss.
+
+Run 83
+------
+
+Run 83 tried that skew in the ECO, in a copy of run 80's folder on 14
+threads, with a change to ``flow/eco.tcl`` that was not committed: a
+``sky130_fd_sc_hd__clkbuf_2`` inserted by ``insert_buffer`` in front of the
+four gates' clock pins, at their centroid (250.5, 984.0 um), its net a clock
+net, before the repairs. The gates stand within 71 um of each other. On the
+flow's extraction after the ECO's route, setup became +0.044 ns at ss
+(``fill_count[23]`` +0.431 ns), but the clock now reached ``fill_count[14]``
+at 4.082 ns against about 2.46 ns, far more than the buffer's own delay, and
+hold failed on the scan inputs of five ``fill_count`` registers::
+
+    u_sequencer/fill_count[14]_reg/SCD (sky130_fd_sc_hd__sdfxtp_1)    3.72    3.06   -0.65 (VIOLATED)
+
+-0.651 ns at ss and -0.263 ns at ff. The ECO's hold repair had run while
+the buffer's nets were not yet routed, so it did not see them. The run was
+stopped before finishing, and why the clock came 1.6 ns late was not looked
+into. A stronger buffer, and a hold repair after the skew's nets are
+routed, are the next things to try.
 
 Not run
 -------

@@ -90,6 +90,7 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 80   clean checkout, 3682faf     sign-off            -0.086    -0.114    +0.049  153         0       30.4%          25
 81   ECO, setup margin 0.2       ECO, routed         -0.980    -6.324    +0.048  153         --      30.4%          25
 82   ECO, sizing only            ECO, routed         -0.100    -0.144    +0.048  153         --      30.4%          25
+83   ECO, skew at fill_count     ECO, routed         +0.044    0.000     -0.263  153         --      30.4%          25
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -203,11 +204,13 @@ clean clone of commit 908c62a on 8 threads, and then ``make signoff`` in the
 same folder at commit eddec4f on 14 threads, which reran only the ECO and
 what follows it (a first try at commit eec4e97 had its ECO refused); figures
 as for run 28.
-Runs 80 to 82 are in run record 25, on the RTL of commit 3682faf. Run 80 is
+Runs 80 to 83 are in run record 25, on the RTL of commit 3682faf. Run 80 is
 ``make droute`` from a clean clone of commit 843918f with that RTL on 12
 threads, and then ``make signoff`` in the same folder at commit 3c8a5b7 on
 14 threads, which reran only the ECO and what follows it (a first try at
 commit 8221edf stopped in the ECO's slew repair); figures as for run 28.
 Runs 81 and 82 ran the ECO on run 80's route in clean clones with its build
 folder copied (commits b6a58d1 and 384425f, 12 and 14 threads), and their figures are the flow's
-extraction after the ECO, with hold at ff.
+extraction after the ECO, with hold at ff. Run 83 is the same on 14
+threads with an uncommitted change to the ECO, stopped after its route;
+figures as for runs 81 and 82.

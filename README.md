@@ -40,7 +40,7 @@ with lead drivers and relays at column R's crossings, made the trunk's own
 nets clock nets, legalized the axi_clk delay cells as they go in, and
 repaired antennas by jumpers on the overflowing global route
 (runs/22_clock_root_antennas_eco.rst), runs 74 to 79 put antenna diodes
-into the ECO (runs/24_eco_antennas.rst), and runs 80 to 82 laid out the
+into the ECO (runs/24_eco_antennas.rst), and runs 80 to 83 laid out the
 repaired RTL (runs/25_rtl_repairs.rst). The open items and their figures
 are in `signoff/pending`, and run 80's recorded figures in
 `runs/signoff.csv`, which the sign-off command writes.
@@ -85,7 +85,10 @@ sign-off ran with run 76's open list.
 
 Runs 81 and 82 ran the ECO again on run 80's route in copies of its folder,
 with a larger setup margin, and neither came back better: -0.980 ns and
--0.100 ns at ss on the flow's extraction. The head's ECO is run 80's.
+-0.100 ns at ss on the flow's extraction. Run 83 put a clock buffer in front
+of the `fill_count` registers' gates, which met setup (+0.044 ns) but broke
+hold on their scan inputs (-0.263 ns at ff), and its change was not
+committed. The head's ECO is run 80's.
 
 | row | figure |
 |---|---|
@@ -104,7 +107,7 @@ routed again. Run 72 (run 67's route continued, without the ECO) met the
 clock targets, with 576 antenna nets and a hold miss of 0.020 ns. Their
 figures stay in the run table.
 
-## Runs 58 to 82
+## Runs 58 to 83
 
 Runs 58 to 62 tested the capacitance, slew margin and antenna changes on
 clean clones (run record 21). The antenna repair on the overflowing route
@@ -129,12 +132,13 @@ antenna buffers in front of the pins that need more than four diodes, and
 run 79 larger repair buffers. Run 76 rebuilt the block from a clean
 checkout. Its first ECO was refused for 15 shorts at two diodes that stood
 700 um from their pins, and its second, with such diodes taken out, routed
-clean. Runs 80 to 82 laid out the repaired RTL (run record 25). Run 80
+clean. Runs 80 to 83 laid out the repaired RTL (run record 25). Run 80
 placed, routed and signed off the block from a clean clone. Its first ECO
 stopped in the slew repair, which could not buffer into a macro held as a
 cell on a clock net, and its second kept the register, latch and
 clock-gate cells out of the repairs. Runs 81 and 82 ran the ECO on run 80's
-route with larger setup margins and came back worse.
+route with larger setup margins and came back worse, and run 83 with a
+clock buffer for useful skew, which broke hold.
 
 | figure | run 56 | run 62 | run 67 | run 72 | run 76 | run 80 |
 |---|---|---|---|---|---|---|
