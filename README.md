@@ -321,7 +321,7 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit 3682faf with an empty HOME, `.ci/run` passed in 254 s.
+fresh clone of commit 73fd376 with an empty HOME, `.ci/run` passed in 240 s.
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
