@@ -192,9 +192,17 @@ hold failed on the scan inputs of five ``fill_count`` registers::
 
 -0.651 ns at ss and -0.263 ns at ff. The ECO's hold repair had run while
 the buffer's nets were not yet routed, so it did not see them. The run was
-stopped before finishing, and why the clock came 1.6 ns late was not looked
-into. A stronger buffer, and a hold repair after the skew's nets are
-routed, are the next things to try.
+stopped before finishing. The clock came 1.6 ns late because the buffer's
+own net came back from the route with 146 fF for four gates within 71 um,
+so the clkbuf_2 took 1.036 ns with a 1.205 ns slew and each gate 0.75 ns::
+
+    4    0.146    1.205    1.036    3.330 ^ fill_skew_buffer33724/X (sky130_fd_sc_hd__clkbuf_2)
+    7    0.023    0.157    0.751    4.081 ^ u_sequencer/u_fill_gate/u_cell_3/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+
+A new net's guides from the incremental global route sent it round, as
+they did the clock net of run 76 and the cloned gate of run 81. Guides of
+our own for such a net, a stronger buffer and a hold repair after its
+route are the next things to try.
 
 Not run
 -------
