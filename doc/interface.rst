@@ -261,7 +261,8 @@ reset             effect                                                        
                   the timebase restarts at word 0. ``trig_count`` and
                   ``trig_time`` go to 0. The readout ends a stream in progress
                   with an abort beat, and the AXI slave refuses new transfers
-                  (``awready``, ``wready``, ``arready`` low) until the core is
+                  (``awready``, ``wready`` and ``arready`` low from the edge
+                  where they drop, see Register interface) until the core is
                   out of reset.
 ``axi_aresetn``   the AXI slave's outputs go low and it drops a transfer in     100 ns
                   progress. The core keeps its registers and records, and no
@@ -387,7 +388,9 @@ Where requests meet
 +--------------------------------------------------+-----------------------------------------------+
 | trigger event during ``DELAY`` or interpolation  | not seen, and not counted                     |
 +--------------------------------------------------+-----------------------------------------------+
-| ``CMD`` write while the core is in reset         | refused, and the write waits for ``awready``  |
+| ``CMD`` write while the core is in reset         | refused: SLVERR if its handshake comes by the |
+|                                                  | edge where ``awready`` drops, and otherwise   |
+|                                                  | the write waits for ``awready``               |
 +--------------------------------------------------+-----------------------------------------------+
 | ``HOLDOFF`` written while the holdoff counts     | acts from the next ``trig_flag``              |
 +--------------------------------------------------+-----------------------------------------------+
