@@ -498,16 +498,21 @@ module tae_sequencer
 
   // Multiply step: the count doubles and takes one decimation more for each set bit. The low 17
   // bits are added and the top 8 only take the carry, so that their increment is ready early.
-  logic [16:0] fill_addend;
-  logic [17:0] fill_low_sum;
+  // The sum is formed whether or not the bit is set, and the bit only picks it or the doubled
+  // count at the end, to keep the bit select off the carry path. The doubled count ends in 0, so
+  // the decimation's +1 goes in as that bit.
+  logic [17:0] fill_sum;
   logic [7:0] fill_high;
   logic [7:0] fill_high_next;
+  logic [24:0] fill_added;
+  logic [24:0] fill_doubled;
   logic [24:0] fill_step;
-  assign fill_addend = pretrig_bit ? {1'b0, acq_decimation} + 17'd1 : 17'd0;
-  assign fill_low_sum = {1'b0, fill_count[15:0], 1'b0} + {1'b0, fill_addend};
+  assign fill_sum = {1'b0, fill_count[15:0], 1'b1} + {2'b00, acq_decimation};
   assign fill_high = fill_count[23:16];
   assign fill_high_next = fill_high + 8'd1;
-  assign fill_step = {fill_low_sum[17] ? fill_high_next : fill_high, fill_low_sum[16:0]};
+  assign fill_added = {fill_sum[17] ? fill_high_next : fill_high, fill_sum[16:0]};
+  assign fill_doubled = {fill_high, fill_count[15:0], 1'b0};
+  assign fill_step = pretrig_bit ? fill_added : fill_doubled;
 
   always_ff @(posedge fill_clk) begin
     if (arm_begin) begin

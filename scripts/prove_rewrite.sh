@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Prove that the trigger decision and the sequencer of the work tree equal those of a base commit.
-# Usage: scripts/prove_rewrite.sh [BASE [PATCH]]   (default de8971a, release 1.2)
+# Usage: scripts/prove_rewrite.sh [BASE [PATCH]]   (default 3682faf, the RTL with the three repairs)
 # PATCH, a bad input such as tests/cases/decision_sort_wrong.patch, is applied to a copy of the
 # work tree's two files before the proof, which must then fail.
 #
@@ -11,7 +11,7 @@
 # sides are compared cell for cell. Any unproven cell, a failed SAT proof or a tool error fails.
 set -euo pipefail
 cd "$(dirname "$0")/.."
-base=${1:-de8971a}
+base=${1:-3682faf}
 bad=${2:-}
 work=$(mktemp -d /tmp/prove_rewrite.XXXXXX)
 trap 'rm -rf "$work"' EXIT
