@@ -20,10 +20,10 @@ $(BUILD)/7_droute.odb: $(call stamp,$(FLOW_DIR)/droute.tcl $(BUILD)/6_groute.odb
 $(BUILD)/7_droute_polish.odb: $(call stamp,$(FLOW_DIR)/droute_polish.tcl $(BUILD)/7_droute.odb) $(COMMON)
 	$(call run_openroad,7_droute_polish,droute_polish)
 
-# ECO on the extracted route
+# ECO on the extracted route, in two rounds
 # The repair and the access points come in one session and the route in a second, because the router
-# keeps the access points that it has read.
-eco: $(BUILD)/7_eco.odb
+# keeps the access points that it has read. The second round repairs the first one's route.
+eco: $(BUILD)/7_eco2.odb
 
 $(BUILD)/7_eco_edit.odb: $(call stamp,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/access_points.tcl $(BUILD)/7_droute_polish.odb) $(COMMON)
 	$(call run_openroad,7_eco,eco)
@@ -31,12 +31,21 @@ $(BUILD)/7_eco_edit.odb: $(call stamp,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common
 $(BUILD)/7_eco.odb: $(call stamp,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_common.tcl $(BUILD)/7_eco_edit.odb) $(COMMON)
 	$(call run_openroad,7_eco_route,eco_route)
 
+$(BUILD)/7_eco2_edit.odb: $(call stamp,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/access_points.tcl $(BUILD)/7_eco.odb) $(COMMON)
+	$(call run_openroad,7_eco2,eco)
+
+$(BUILD)/7_eco2.odb: $(call stamp,$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/eco_common.tcl $(BUILD)/7_eco2_edit.odb) $(COMMON)
+	$(call run_openroad,7_eco2_route,eco_route)
+
+$(BUILD)/7_eco2_edit.odb $(BUILD)/7_eco2.odb: private export ECO_INPUT := 7_eco
+$(BUILD)/7_eco2_edit.odb $(BUILD)/7_eco2.odb: private export ECO_STAGE := 7_eco2
+
 # Final database and GDS
 # The DEF is streamed with the kit's cell GDS and the SRAM GDS. The .lyt names its LEFs relative to
 # the DEF's folder, so it is written there; from elsewhere the GDS would lose its vias with only a warning.
 final: $(BUILD)/final/tae.gds
 
-$(BUILD)/final/tae.odb: $(call stamp,$(FLOW_DIR)/finish.tcl $(BUILD)/7_eco.odb) $(COMMON)
+$(BUILD)/final/tae.odb: $(call stamp,$(FLOW_DIR)/finish.tcl $(BUILD)/7_eco2.odb) $(COMMON)
 	$(call run_openroad,8_finish,finish)
 
 KIT := $(FLOW_HOME)/platforms/sky130hd

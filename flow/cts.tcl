@@ -8,28 +8,6 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set database [ord::get_db]
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Halve a list of {x y iterm} along its longer side until each part fits the fanout and span.
-proc clusters {members fanout span} {
-    set xs [lmap member $members { lindex $member 0 }]
-    set ys [lmap member $members { lindex $member 1 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $members] <= $fanout && max($width, $height) <= $span} { return [list $members] }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
-                   [clusters [lrange $sorted $half end] $fanout $span]]
-}
-
 # Cut a list of {x y iterm} at the widest gap along its longer side until each part fits the span.
 proc groups {members span} {
     set xs [lmap member $members { lindex $member 0 }]
@@ -47,16 +25,6 @@ proc groups {members span} {
     return [concat [groups [lrange $sorted 0 [expr {$cut - 1}]] $span] [groups [lrange $sorted $cut end] $span]]
 }
 
-# The member of a list of {x y iterm} nearest to its mean, as {x y}
-proc middle {members} {
-    set x [mean [lmap member $members { lindex $member 0 }]]
-    set y [mean [lmap member $members { lindex $member 1 }]]
-    set nearest [lindex [lsort -real -index 0 [lmap member $members {
-        list [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}] {*}[lrange $member 0 1]
-    }]] 0]
-    return [lrange $nearest 1 2]
-}
-
 # A clock pin as {x y iterm}, at the pin itself for a macro
 proc sink_point {iterm} {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -67,43 +35,16 @@ proc sink_point {iterm} {
 }
 
 # Leaf clock gates
-# Each copy stands on the register nearest to the middle of its cluster, a legal spot, and joins the
-# region of its original.
+# Placement has cut each gate's registers into clusters, one copy of the gate each.
 set gate_master [$database findMaster $clock_gate_cell]
-set span [ord::microns_to_dbu $clock_gate_span]
 set gates 0
 set copies 0
 foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} continue
-    set output [[$gate findITerm GCLK] getNet]
-    set members {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} { lappend members [list {*}[centre [$iterm getInst]] $iterm] }
-    }
-    if {![llength $members]} continue
     incr gates
-    set index 0
-    foreach cluster [clusters $members $clock_gate_fanout $span] {
-        set copy $gate
-        if {$index > 0} {
-            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
-            foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-            set net [odb::dbNet_create $block "[$output getName]_$index"]
-            [$copy findITerm GCLK] connect $net
-            foreach member $cluster {
-                set iterm [lindex $member 2]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            incr copies
-        }
-        $copy setLocation {*}[middle $cluster]
-        $copy setPlacementStatus PLACED
-        if {$index > 0 && [$gate getGroup] ne "NULL"} { [$gate getGroup] addInst $copy }
-        incr index
-    }
+    if {[regexp {_\d+$} [$gate getName]]} { incr copies }
 }
-puts "cts: $gates clock gates, $copies copies added"
+puts "cts: $gates clock gates, $copies of them copies"
 
 # Trunk cells
 # A tap is a plain buffer, because the tree builder skips a listed net whose driver is one of its
@@ -449,9 +390,9 @@ foreach name $taps {
 puts "cts: $removed taps taken out"
 
 # Legal tree
-# The gate copies and tree cells are legalized before the branches are balanced, so that the balance
-# is measured on legal positions, and before repair, because legalizing them together with the
-# repair's buffers in this dense placement undid most of the setup repair.
+# The tree cells are legalized before the branches are balanced, so that the balance is measured on
+# legal positions, and before repair, because legalizing them together with the repair's buffers in
+# this dense placement undid most of the setup repair.
 foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
 pad_cells 1
 detailed_placement -max_displacement $legalize_displacement
@@ -639,8 +580,7 @@ write_stage_report $out/reports/5_cts_tree.rpt $tree_lines
 report_cts -out_file $out/reports/5_cts_buffers.rpt
 
 # Electrical repair, setup and hold
-# The tree splits each clock gate into copies, whose enable nets then reach across their leaf
-# clusters (run 56: 1.8 ns at the copies' GATE pins after routing), so repair runs again here.
+# Repair runs again on the propagated clocks of the built tree.
 set_dont_use [concat $dont_use_cells $clock_buffer_cells $clock_inverter_cells]
 repair_electrical
 repair_timing -setup -setup_margin [dict get $setup_margins cts]

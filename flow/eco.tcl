@@ -6,13 +6,13 @@ set ::clock_tree_built 1
 
 # Inputs
 # The route's own marker count is the bar for the ECO's route, so the stage does not start without it.
-foreach path [list $out/7_droute_polish.odb $out/reports/7_droute_polish.rpt] {
+foreach path [list $out/${eco_input}.odb $out/reports/${eco_input}.rpt] {
     if {![file exists $path]} { error "eco: $path is missing" }
 }
-set channel [open $out/reports/7_droute_polish.rpt]
+set channel [open $out/reports/${eco_input}.rpt]
 set text [read $channel]
 close $channel
-if {![regexp -line {^drc_markers (\d+)$} $text -> start_markers]} { error "eco: no drc_markers line in reports/7_droute_polish.rpt" }
+if {![regexp -line {^drc_markers (\d+)$} $text -> start_markers]} { error "eco: no drc_markers line in reports/${eco_input}.rpt" }
 
 # Unfinished route
 # On a route with many markers, the ECO re-routes the repaired nets through the same overflow and
@@ -21,20 +21,20 @@ if {![regexp -line {^drc_markers (\d+)$} $text -> start_markers]} { error "eco: 
 # stages and sign-off still see the block; with "stop" the stage fails. A route with few markers is
 # repaired, and the second session refuses the result when its route has more markers than its input.
 set eco_marker_limit 1000
-file delete $out/7_eco_edit.odb $out/reports/7_eco_edit.rpt
+file delete $out/${eco_stage}_edit.odb $out/reports/${eco_stage}_edit.rpt
 if {$start_markers > $eco_marker_limit} {
     if {$route_overflow ne "record"} { error "eco: the detailed route has $start_markers markers" }
-    set channel [open $out/reports/7_eco_edit.rpt w]
+    set channel [open $out/reports/${eco_stage}_edit.rpt w]
     puts $channel "eco_skipped 1\ndrc_markers $start_markers"
     close $channel
-    file copy -force $out/7_droute_polish.odb $out/7_eco_edit.odb
+    file copy -force $out/${eco_input}.odb $out/${eco_stage}_edit.odb
     # The copy keeps the route's date, which make would take for a stale stage.
-    file mtime $out/7_eco_edit.odb [clock seconds]
+    file mtime $out/${eco_stage}_edit.odb [clock seconds]
     puts "eco: skipped, the detailed route has $start_markers markers, more than $eco_marker_limit"
     exit
 }
 
-read_corners $out/7_droute_polish.odb
+read_corners $out/${eco_input}.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -46,11 +46,11 @@ set_dont_use [concat $dont_use_cells $clock_buffer_cells $clock_inverter_cells]
 
 # Figures before
 set spacers [concat $decap_cells $fill_cells]
-extract_corners $out/7_droute_polish.odb $out/7_droute_polish
-set start_electrical [electrical_violations $out/reports/7_eco_electrical_before.rpt]
-write_stage_report $out/reports/7_eco_before.rpt [lmap {check count} $start_electrical { format "max_%s_violations %d" $check $count }]
-set start_antennas [antenna_nets $out/reports/7_eco_antenna_before.rpt]
-set start_antenna_pins [antenna_pins $out/reports/7_eco_antenna_before.rpt]
+extract_corners $out/${eco_input}.odb $out/${eco_input}
+set start_electrical [electrical_violations $out/reports/${eco_stage}_electrical_before.rpt]
+write_stage_report $out/reports/${eco_stage}_before.rpt [lmap {check count} $start_electrical { format "max_%s_violations %d" $check $count }]
+set start_antennas [antenna_nets $out/reports/${eco_stage}_antenna_before.rpt]
+set start_antenna_pins [antenna_pins $out/reports/${eco_stage}_antenna_before.rpt]
 set start_cells [dict filter [cell_states $block] script {name state} { expr {[lindex $state 0] ni $spacers} }]
 
 set removed_spacers [remove_spacers $block]
@@ -83,7 +83,7 @@ puts "eco: [llength $sequential_masters] register, latch and clock-gate cells ke
 # The repair of every net put 259 buffers and 220 resized cells in, many of them in strip B's south
 # end, and that route did not converge (run 71: 3,621 markers after iteration 7).
 set sdc_max_slew 0.75
-set electrical_nets [electrical_nets $block $out/reports/7_eco_electrical_before.rpt $sdc_max_slew]
+set electrical_nets [electrical_nets $block $out/reports/${eco_stage}_electrical_before.rpt $sdc_max_slew]
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $electrical_nets [$net getName]]} continue
@@ -100,7 +100,7 @@ puts "eco: [dict size $electrical_nets] nets with electrical misses repaired"
 # about them. A small setup margin, since these are the parasitics that finish reports.
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
-set repaired [violation_count [electrical_violations $out/reports/7_eco_electrical_repair.rpt]]
+set repaired [violation_count [electrical_violations $out/reports/${eco_stage}_electrical_repair.rpt]]
 
 # New and resized cells legal
 legalize_edit $block $cells
@@ -124,9 +124,9 @@ global_route -end_incremental {*}$congestion
 # 1,999 the route after the edit did not converge.
 set diode_cells [cell_states $block]
 set diode_pins [net_pins $block]
-set diodes [place_diodes $block $start_antenna_pins ECO_DIODE_]
+set diodes [place_diodes $block $start_antenna_pins ${eco_prefix}DIODE_]
 legalize_edit $block $diode_cells
-set dropped [drop_far_diodes $block ECO_DIODE_]
+set dropped [drop_far_diodes $block ${eco_prefix}DIODE_]
 set diode_edited [edited_cells $block $diode_cells]
 lassign [clear_edited_nets $block $diode_edited $diode_pins] diode_nets destroyed
 puts "eco: $diodes diodes at the pins over the antenna ratio, $dropped of them too far and taken out, $diode_nets nets to route on their guides"
@@ -157,8 +157,8 @@ set removed [llength [lmap name [dict keys $start_cells] { expr {[dict exists $f
 set diodes [llength [dict keys [dict filter $final_cells script {name state} {
     expr {![dict exists $start_cells $name] && [lindex $state 0] eq $diode_cell}
 }]]]
-set channel [open $out/reports/7_eco_edit.rpt w]
+set channel [open $out/reports/${eco_stage}_edit.rpt w]
 puts $channel "eco_skipped 0\ndrc_markers $start_markers\nantenna_violations [llength $start_antennas]"
 puts $channel "repaired_violations $repaired\ncells_added $added\ncells_resized $resized\ncells_removed $removed\ndiodes_added $diodes"
 close $channel
-write_db $out/7_eco_edit.odb
+write_db $out/${eco_stage}_edit.odb

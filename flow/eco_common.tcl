@@ -1,5 +1,15 @@
 # Procedures of the ECO's two sessions
 
+# Rounds
+# The ECO runs twice. The first round's repair sees no wire on the nets that it makes (EST-0027), and
+# the incremental global route then sends some of them round strip B's full parts, where its buffers
+# are too small for them (run 80: the capacitance misses went from 3 to 25 and the slew misses from
+# 597 to 557 only). The second round takes the first one's extracted route and repairs what is left.
+# Each round names its files after its stage and its cells with its own prefix.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "7_droute_polish"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_eco"}]
+set eco_prefix [string toupper [string range $eco_stage 2 end]]_
+
 # Extraction
 # Extraction rewrites the wires that it reads (1.9 million wire entries became 0.45 million on run
 # 21's database), so each database is extracted in a session of its own and this one reads only the

@@ -4,27 +4,27 @@ source $::env(FLOW_DIR)/eco_common.tcl
 set ::clock_tree_built 1
 
 # Edit figures
-foreach path [list $out/7_eco_edit.odb $out/reports/7_eco_edit.rpt] {
+foreach path [list $out/${eco_stage}_edit.odb $out/reports/${eco_stage}_edit.rpt] {
     if {![file exists $path]} { error "eco_route: $path is missing" }
 }
-set channel [open $out/reports/7_eco_edit.rpt]
+set channel [open $out/reports/${eco_stage}_edit.rpt]
 set text [read $channel]
 close $channel
 set edit [dict create]
 foreach name {eco_skipped drc_markers} {
-    if {![regexp -line "^$name (\\d+)\$" $text -> value]} { error "eco_route: no $name line in reports/7_eco_edit.rpt" }
+    if {![regexp -line "^$name (\\d+)\$" $text -> value]} { error "eco_route: no $name line in reports/${eco_stage}_edit.rpt" }
     dict set edit $name $value
 }
 if {[dict get $edit eco_skipped]} {
-    file copy -force $out/7_droute_polish.odb $out/7_eco.odb
+    file copy -force $out/${eco_input}.odb $out/${eco_stage}.odb
     # The copy keeps the route's date, which make would take for a stale stage.
-    file mtime $out/7_eco.odb [clock seconds]
-    file copy -force $out/reports/7_eco_edit.rpt $out/reports/7_eco.rpt
-    puts "eco_route: the ECO was skipped; 7_droute_polish.odb passed on unchanged"
+    file mtime $out/${eco_stage}.odb [clock seconds]
+    file copy -force $out/reports/${eco_stage}_edit.rpt $out/reports/${eco_stage}.rpt
+    puts "eco_route: the ECO was skipped; ${eco_input}.odb passed on unchanged"
     exit
 }
 foreach name {antenna_violations repaired_violations cells_added cells_resized cells_removed} {
-    if {![regexp -line "^$name (\\d+)\$" $text -> value]} { error "eco_route: no $name line in reports/7_eco_edit.rpt" }
+    if {![regexp -line "^$name (\\d+)\$" $text -> value]} { error "eco_route: no $name line in reports/${eco_stage}_edit.rpt" }
     dict set edit $name $value
 }
 set start_markers [dict get $edit drc_markers]
@@ -42,14 +42,14 @@ set start_antennas [dict get $edit antenna_violations]
 # once few markers are left, take the last of them (run 72).
 set eco_route_iterations 40
 proc route_block {input output round} {
-    global out eco_route_iterations
-    file delete $output $out/7_eco_retry.odb
+    global out eco_route_iterations eco_stage
+    file delete $output $out/${eco_stage}_retry.odb
     for {set attempt 1} {1} {incr attempt} {
-        set log $out/logs/7_eco_route_${round}_$attempt.log
-        set count $out/reports/7_eco_route_markers.txt
+        set log $out/logs/${eco_stage}_route_${round}_$attempt.log
+        set count $out/reports/${eco_stage}_route_markers.txt
         file delete $log $count
         set script [string map [list @INPUT@ $input @OUTPUT@ $output @COUNT@ $count @ITERATIONS@ $eco_route_iterations \
-            @DRC@ $out/reports/7_eco_drc.rpt @MAZE@ $out/logs/7_eco_maze.log] {
+            @DRC@ $out/reports/${eco_stage}_drc.rpt @MAZE@ $out/logs/${eco_stage}_maze.log] {
             read_db @INPUT@
             detailed_route -droute_end_iter @ITERATIONS@ -output_drc @DRC@ -output_maze @MAZE@ -drc_report_iter_step 5 -verbose 1 -no_pin_access
             set markers [drt::detailed_route_num_drvs]
@@ -74,7 +74,7 @@ proc route_block {input output round} {
         if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
             error "eco_route: detailed route stopped, round $round, attempt $attempt, see [file tail $log]"
         }
-        set script [string map [list @INPUT@ $input @OUTPUT@ $out/7_eco_retry.odb @PIN@ $pin] {
+        set script [string map [list @INPUT@ $input @OUTPUT@ $out/${eco_stage}_retry.odb @PIN@ $pin] {
             source $::env(FLOW_DIR)/settings.tcl
             source $::env(FLOW_DIR)/eco_common.tcl
             read_db @INPUT@
@@ -83,8 +83,8 @@ proc route_block {input output round} {
             puts "eco_route: the wire of [$net getName] destroyed"
             write_db @OUTPUT@
         }]
-        exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $out/logs/7_eco_retry_${round}_$attempt.log
-        set input $out/7_eco_retry.odb
+        exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $out/logs/${eco_stage}_retry_${round}_$attempt.log
+        set input $out/${eco_stage}_retry.odb
         puts "eco_route: DRT-1231 at $pin, round $round, attempt $attempt; the route runs again without that net's wire"
     }
     return $markers
@@ -96,8 +96,8 @@ proc route_block {input output round} {
 # session, and the nets they join are routed again on their guides, with antenna_rounds routes in all.
 set antenna_rounds 3
 proc antenna_round {input output round} {
-    global out
-    set report $out/reports/7_eco_antenna_round.txt
+    global out eco_stage
+    set report $out/reports/${eco_stage}_antenna_round.txt
     file delete $output $report
     set script [string map [list @INPUT@ $input @OUTPUT@ $output @REPORT@ $report @ROUND@ $round] {
         source $::env(FLOW_DIR)/settings.tcl
@@ -107,17 +107,17 @@ proc antenna_round {input output round} {
         set block [ord::get_db_block]
         set_routing_layers -signal $signal_layers -clock $clock_layers
         set spacers [concat $decap_cells $fill_cells]
-        set violations [llength [antenna_nets $out/reports/7_eco_antenna_round_@ROUND@.rpt]]
-        set antenna_pins [antenna_pins $out/reports/7_eco_antenna_round_@ROUND@.rpt]
+        set violations [llength [antenna_nets $out/reports/${eco_stage}_antenna_round_@ROUND@.rpt]]
+        set antenna_pins [antenna_pins $out/reports/${eco_stage}_antenna_round_@ROUND@.rpt]
         set diodes 0
         set net_count 0
         if {$violations} {
             set removed_spacers [remove_spacers $block]
             set cells [cell_states $block]
             set pins [net_pins $block]
-            set diodes [place_diodes $block $antenna_pins ECO_DIODE_@ROUND@_]
+            set diodes [place_diodes $block $antenna_pins ${eco_prefix}DIODE_@ROUND@_]
             legalize_edit $block $cells
-            set diodes [expr {$diodes - [drop_far_diodes $block ECO_DIODE_@ROUND@_]}]
+            set diodes [expr {$diodes - [drop_far_diodes $block ${eco_prefix}DIODE_@ROUND@_]}]
             set edited [edited_cells $block $cells]
             restore_spacers $block $removed_spacers $edited
             check_placement
@@ -130,7 +130,7 @@ proc antenna_round {input output round} {
         puts $channel "antenna_violations $violations\ndiodes_added $diodes\nnets_to_route $net_count"
         close $channel
     }]
-    exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $out/logs/7_eco_antenna_round_$round.log
+    exec openroad -exit -no_init -threads $::env(THREADS) << $script >& $out/logs/${eco_stage}_antenna_round_$round.log
     set channel [open $report]
     set text [read $channel]
     close $channel
@@ -141,66 +141,66 @@ proc antenna_round {input output round} {
     return $figures
 }
 
-set input $out/7_eco_edit.odb
+set input $out/${eco_stage}_edit.odb
 for {set round 1} {1} {incr round} {
-    set markers [route_block $input $out/7_eco_routed.odb $round]
+    set markers [route_block $input $out/${eco_stage}_routed.odb $round]
     puts "eco_route: route $round ended with $markers markers"
     if {$round == $antenna_rounds} break
-    set figures [antenna_round $out/7_eco_routed.odb $out/7_eco_antenna_edit.odb $round]
+    set figures [antenna_round $out/${eco_stage}_routed.odb $out/${eco_stage}_antenna_edit.odb $round]
     puts "eco_route: antenna round $round, [dict get $figures antenna_violations] nets over the ratio,\
         [dict get $figures diodes_added] diodes, [dict get $figures nets_to_route] nets to route"
     if {[dict get $figures diodes_added] == 0} break
-    set input $out/7_eco_antenna_edit.odb
+    set input $out/${eco_stage}_antenna_edit.odb
 }
 
 # Route continued
 # A route that still has markers after the rounds is routed on once more in a session of its own,
 # as droute_polish.tcl does for the first route.
 if {$markers > 0} {
-    set markers [route_block $out/7_eco_routed.odb $out/7_eco_continued.odb continued]
-    file rename -force $out/7_eco_continued.odb $out/7_eco_routed.odb
+    set markers [route_block $out/${eco_stage}_routed.odb $out/${eco_stage}_continued.odb continued]
+    file rename -force $out/${eco_stage}_continued.odb $out/${eco_stage}_routed.odb
     puts "eco_route: continued route ended with $markers markers"
 }
 
-read_corners $out/7_eco_routed.odb
+read_corners $out/${eco_stage}_routed.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Antennas
 # The route's own check on the final wires
-set antennas [llength [antenna_nets $out/reports/7_eco_antenna.rpt]]
+set antennas [llength [antenna_nets $out/reports/${eco_stage}_antenna.rpt]]
 
 # Filler and supplies
 # Only filler cells close the gaps, because a decap cell's li1 and met1 placed after routing can
 # break spacing to the wires. Their prefix tells them from the cells that were put back.
-filler_placement $fill_cells -prefix ECO_FILLER_
+filler_placement $fill_cells -prefix ${eco_prefix}FILLER_
 global_connect
 check_placement
 
 # Database and extraction
 # The database takes its stage name only once the checks below have passed, so that make never
 # takes a failed stage's database for a finished one.
-write_db $out/7_eco_unchecked.odb
-extract_corners $out/7_eco_unchecked.odb $out/7_eco
-set electrical [electrical_violations $out/reports/7_eco_electrical.rpt]
+write_db $out/${eco_stage}_unchecked.odb
+extract_corners $out/${eco_stage}_unchecked.odb $out/${eco_stage}
+set electrical [electrical_violations $out/reports/${eco_stage}_electrical.rpt]
 set routed [violation_count $electrical]
 puts "eco_route: $markers markers, $routed violations extracted against [dict get $edit repaired_violations] on the repair's estimate"
 
 # Reports
-report_checks -path_delay max -group_path_count 30 -format end > $out/reports/7_eco_ends.rpt
-report_checks -path_delay min -group_path_count 30 -format end >> $out/reports/7_eco_ends.rpt
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $out/reports/7_eco_paths.rpt
-report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $out/reports/7_eco_paths.rpt
+report_checks -path_delay max -group_path_count 30 -format end > $out/reports/${eco_stage}_ends.rpt
+report_checks -path_delay min -group_path_count 30 -format end >> $out/reports/${eco_stage}_ends.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $out/reports/${eco_stage}_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $out/reports/${eco_stage}_paths.rpt
 report_design_area
 
-set channel [open $out/reports/7_eco_before.rpt]
+set channel [open $out/reports/${eco_stage}_before.rpt]
 set lines [lmap line [split [string trim [read $channel]] \n] { string cat before_ $line }]
 close $channel
 foreach name {cells_added cells_resized cells_removed} { lappend lines "$name [dict get $edit $name]" }
 lappend lines "drc_markers_before $start_markers" "drc_markers $markers" \
     "antenna_violations_before $start_antennas" "antenna_violations $antennas"
 foreach {check count} $electrical { lappend lines [format "max_%s_violations %d" $check $count] }
-write_stage_report $out/reports/7_eco.rpt $lines
+write_stage_report $out/reports/${eco_stage}.rpt $lines
 
 # Checks
 # The ECO is refused when its route is worse than the one it was given: more DRC markers or more nets
@@ -212,12 +212,12 @@ if {$markers > $start_markers} { lappend worse "$markers DRC markers after the E
 if {$antennas > $start_antennas} { lappend worse "$antennas antenna violations after the ECO, $start_antennas before" }
 if {[llength $worse]} {
     if {$route_overflow ne "record"} { error "eco_route: [join $worse {; }]" }
-    file copy -force $out/7_droute_polish.odb $out/7_eco.odb
-    file mtime $out/7_eco.odb [clock seconds]
-    set channel [open $out/reports/7_eco.rpt a]
+    file copy -force $out/${eco_input}.odb $out/${eco_stage}.odb
+    file mtime $out/${eco_stage}.odb [clock seconds]
+    set channel [open $out/reports/${eco_stage}.rpt a]
     puts $channel "eco_refused 1"
     close $channel
-    puts "eco_route: refused, [join $worse {; }]; 7_droute_polish.odb passed on unchanged"
+    puts "eco_route: refused, [join $worse {; }]; ${eco_input}.odb passed on unchanged"
     exit
 }
-file rename -force $out/7_eco_unchecked.odb $out/7_eco.odb
+file rename -force $out/${eco_stage}_unchecked.odb $out/${eco_stage}.odb

@@ -1,7 +1,7 @@
 # Final database, netlist and constraints, and reports on the extracted layout
 source $::env(FLOW_DIR)/settings.tcl
 set ::clock_tree_built 1
-read_corners $out/7_eco.odb
+read_corners $out/7_eco2.odb
 set_propagated_clock [all_clocks]
 
 # Placement and supplies

@@ -32,6 +32,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "place: $moved trigger port buffers beside their registers"
 
+# Clock-gate copies ahead of repair
+set gate_copies [copy_clock_gates [ord::get_db_block]]
+puts "place: $gate_copies clock-gate copies"
+
 repair_electrical
 
 # Setup
@@ -88,8 +92,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} { incr cells }
 }
 set channel [open $out/reports/4_place.rpt w]
-puts $channel [format "setup_wns_ns %.3f\nsetup_tns_ns %.3f\ncells %d\nutilization_pct %.1f" \
-    [worst_slack -max] [total_negative_slack -max] $cells [expr {100 * [rsz::utilization]}]]
+puts $channel [format "setup_wns_ns %.3f\nsetup_tns_ns %.3f\ncells %d\nutilization_pct %.1f\nclock_gate_copies %d" \
+    [worst_slack -max] [total_negative_slack -max] $cells [expr {100 * [rsz::utilization]}] $gate_copies]
 close $channel
 report_worst_slack -max
 report_tns

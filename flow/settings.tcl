@@ -352,6 +352,84 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 # Gate copies within 120 um left 33 register clock pins over 150 ps at typical on run 25's placement.
 set clock_gate_fanout 8
 set clock_gate_span 80.0
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Halve a list of {x y iterm} along its longer side until each part fits the fanout and span.
+proc clusters {members fanout span} {
+    set xs [lmap member $members { lindex $member 0 }]
+    set ys [lmap member $members { lindex $member 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= $fanout && max($width, $height) <= $span} { return [list $members] }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+                   [clusters [lrange $sorted $half end] $fanout $span]]
+}
+
+# The member of a list of {x y iterm} nearest to its mean, as {x y}
+proc middle {members} {
+    set x [mean [lmap member $members { lindex $member 0 }]]
+    set y [mean [lmap member $members { lindex $member 1 }]]
+    set nearest [lindex [lsort -real -index 0 [lmap member $members {
+        list [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}] {*}[lrange $member 0 1]
+    }]] 0]
+    return [lrange $nearest 1 2]
+}
+
+# Leaf clock gates
+# Each gate's registers are cut into clusters within the fanout and span above, and each cluster
+# after the first gets a copy of the gate on the same enable. The copies are made at placement, so
+# that the placement's repair sees each enable with all its gates; made by the tree stage, they put
+# up to 15 gates on an enable net after its repair (run 80: 91 of the 200 worst endpoints outside
+# the placement margin, the worst of them gate enables). Each copy stands on the register nearest to
+# the middle of its cluster and joins the region of its original.
+proc copy_clock_gates {block} {
+    global clock_gate_cell clock_gate_fanout clock_gate_span
+    set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+    set span [ord::microns_to_dbu $clock_gate_span]
+    set copies 0
+    foreach gate [$block getInsts] {
+        if {[$gate getMaster] ne $gate_master} continue
+        set output [[$gate findITerm GCLK] getNet]
+        set members {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} { lappend members [list {*}[centre [$iterm getInst]] $iterm] }
+        }
+        if {![llength $members]} continue
+        set status [$gate getPlacementStatus]
+        set index 0
+        foreach cluster [clusters $members $clock_gate_fanout $span] {
+            set copy $gate
+            if {$index > 0} {
+                set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+                foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+                set net [odb::dbNet_create $block "[$output getName]_$index"]
+                [$copy findITerm GCLK] connect $net
+                foreach member $cluster {
+                    set iterm [lindex $member 2]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                incr copies
+            }
+            $copy setPlacementStatus PLACED
+            $copy setLocation {*}[middle $cluster]
+            $copy setPlacementStatus $status
+            if {$index > 0 && [$gate getGroup] ne "NULL"} { [$gate getGroup] addInst $copy }
+            incr index
+        }
+    }
+    return $copies
+}
 set tap_sinks 200
 set tap_span 300.0
 # A twin drives its gates without a tree, so it takes few and close ones for a sharp edge.

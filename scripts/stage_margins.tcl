@@ -66,13 +66,7 @@ if {$stage ne "routed"} {
     set names [split [string trim [read $channel]] \n]
     close $channel
     foreach name $names {
-        set slack [endpoint_slack $name]
-
-        # Clock-gate copies
-        # The tree stage copies a clock gate as NAME_N on the same enable net, so before the tree the
-        # original's enable pin stands in for each copy.
-        if {$slack eq "missing" && [regexp {^(.*)_\d+/GATE$} $name -> gate]} { set slack [endpoint_slack $gate/GATE] }
-        puts "SLACK $name $slack"
+        puts "SLACK $name [endpoint_slack $name]"
     }
     exit 0
 }
