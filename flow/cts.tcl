@@ -41,10 +41,9 @@ set gates 0
 set copies 0
 foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} continue
-    incr gates
-    if {[regexp {_\d+$} [$gate getName]]} { incr copies }
+    if {[regexp {_\d+$} [$gate getName]]} { incr copies } else { incr gates }
 }
-puts "cts: $gates clock gates, $copies of them copies"
+puts "cts: $gates clock gates with $copies copies"
 
 # Trunk cells
 # A tap is a plain buffer, because the tree builder skips a listed net whose driver is one of its

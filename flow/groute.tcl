@@ -76,6 +76,23 @@ if {[overflow_markers $congestion_report] == 0} {
     global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
         -congestion_report_file $congestion_report
     puts "groute: [overflow_markers $congestion_report] overflow markers after repair"
+
+    # Setup on the routing estimate
+    # The route sends some of the repaired wires round strip B's full parts and column R, which the
+    # placement estimate cannot see: run 80's global route read -0.388 ns on the routing estimate.
+    # Setup repair alone on that estimate, without the incremental router, put in 48 buffers and
+    # took it to -0.037 ns, and the route after it had 240 overflow markers against 214 (run 87).
+    # The electrical repair on that estimate put in 352 buffers, and the overflow markers rose to
+    # 483 (run 86).
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin [dict get $setup_margins groute]
+    move_crossing_buffers [ord::get_db_block]
+    detailed_placement -max_displacement $legalize_displacement
+    check_placement
+    set congestion_report $out/reports/6_congestion_timing.rpt
+    global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
+        -congestion_report_file $congestion_report
+    puts "groute: [overflow_markers $congestion_report] overflow markers after the setup repair on the routing estimate"
 }
 
 # Antennas

@@ -254,9 +254,10 @@ runs/25_rtl_repairs.rst):
 | window bus narrowed to the eight samples the taps read | half of the bus drove nothing, 64 of the 128 nets of the longest unit pair in run 21's routing demand | 36120a7 |
 | window chain in floorplan order | the chain ran up and down strip A three times | 4cb2c02 |
 | window parts registered in the channels before the chain | the select fanout and the chain took 12.3 ns at ss on the routed block (run 46, -0.92 ns) | 481e70f |
-| sequencer decision by thermometer code, record end and hand-over without `state_next`, word count in two halves | the worst 18 setup endpoints of the routed block, -0.89 ns at ss (run 52); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh` | a4e9256, 6684c5e |
-| `remaining` subtracts the event total in its low 4 bits only, `fill_count` adds the decimation in its low 17 bits only, each with the upper part's step ready early | the worst 15 setup endpoints of run 56 (-0.513 ns at ss); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh` | 0a66a35 |
+| sequencer decision by thermometer code, record end and hand-over without `state_next`, word count in two halves | the worst 18 setup endpoints of the routed block, -0.89 ns at ss (run 52); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh de8971a` at that commit | a4e9256, 6684c5e |
+| `remaining` subtracts the event total in its low 4 bits only, `fill_count` adds the decimation in its low 17 bits only, each with the upper part's step ready early | the worst 15 setup endpoints of run 56 (-0.513 ns at ss); every register and cycle unchanged, proved by `scripts/prove_rewrite.sh de8971a` at that commit | 0a66a35 |
 | one A_THEN_B seen bit per channel, the AXI ready outputs from a synchronizer of the core reset in axi_clk with the response two cycles later, and the HI registers latched by the LO read | three tests that fail on the frozen RTL: `test=seq_write` (trigger at 2,850 where the rule gives 2,913), `scripts/axi_reset.sh` (no response to a completed handshake when `rst_n` falls 0.5 to 5.9 ns before the edge) and `test=hi_latch` (`TRIG_COUNT_HI` 0x1 after `TRIG_COUNT_LO` 0xFFFFFFF8) | 3682faf |
+| the fill step's bit picks the sum or the doubled count last, the decimation's +1 as the doubled count's free low bit | setup -0.086 ns at ss on `fill_count[23]` and `[22]` from `acq_pretrig` (run 80), with `fill_count[21]` at +0.040 ns; every register and cycle unchanged, proved by `scripts/prove_rewrite.sh` against 3682faf | 52fb179 |
 
 The first three bring the synthesized area to 306,562 um2. Since commit 99f3079 synthesis also
 leaves out the a222oi_1 cell, whose pins the detailed router could not reach (run record 18), for
