@@ -94,8 +94,8 @@ foreach net [$block getNets] {
 
 # The repair sizes its buffers for nets that have no wire yet, and the route then gives them the
 # wire. The buffers below buf_6 are kept out of it: after a second round on run 80's route (run 88),
-# 20 of the 23 capacitance misses were buf_1 outputs of the repair, at up to 0.26 pF against 0.08.
-set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}
+# 20 of the 23 capacitance misses were clkbuf_1 outputs of the repair, at up to 0.26 pF against 0.08.
+set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_1}
 set_dont_use $small_buffers
 repair_electrical
 unset_dont_use $small_buffers

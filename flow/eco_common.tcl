@@ -147,12 +147,14 @@ proc restore_spacers {block removed edited} {
 # Diodes go in beside each pin over the ratio, set at the pin and legalized later. On the kit's
 # side-area rule a pin without diffusion may carry 400 times its gate area, and 0.43 um2 of diode
 # raises that to about 2,770 and each further diode by about 174. So a pin gets as many diodes as its
-# worst ratio needs with 5% to spare, four at most. A pin that needs more gets one: of run 72's 657
-# pins 468 needed one diode, 45 two to four and 144 more than four, most of them on met4.
+# worst ratio needs with 5% to spare, sixteen at most, and a pin that needs more gets one. Of the 127
+# pins left after run 80's ECO, which placed four at most, 82 needed five to sixteen and 7 more. With
+# sixteen at most, a second round on that route left 45 antenna nets, and with four 93 (runs 91 and
+# 88). The diodes that legalization puts too far from their pin are taken out again.
 # antenna_pins reads the report of the last check_antennas and gives each pin its diode count.
 set diode_limit_first 2770.0
 set diode_limit_step 174.0
-set diodes_per_pin 4
+set diodes_per_pin 16
 proc antenna_pins {path} {
     global diode_limit_first diode_limit_step diodes_per_pin
     set pins [dict create]
