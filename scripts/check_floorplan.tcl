@@ -280,7 +280,7 @@ proc through_buffers {net} {
         }
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+            if {[$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal)} $master]} {
                 lappend pending [[[$iterm getInst] findITerm X] getNet]
             }
         }
