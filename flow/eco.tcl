@@ -95,17 +95,7 @@ foreach net [$block getNets] {
 # The repair sizes its buffers for nets that have no wire yet, and the route then gives them the
 # wire. The buffers below buf_6 are kept out of it: after a second round on run 80's route (run 88),
 # 20 of the 23 capacitance misses were clkbuf_1 outputs of the repair, at up to 0.26 pF against 0.08.
-# The delay cells are kept out too, since without the small buffers the repair took them for its
-# buffers and sized buf_1 cells into them (run 84: 7 clkdlybuf4s18_2 inserted, 7 buf_1 resized).
 set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_1}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        if {[regexp {^sky130_fd_sc_hd__(clkdlybuf4s|dlygate4sd|dlymetal6s)} [$master getName]]} {
-            lappend small_buffers [$master getName]
-        }
-    }
-}
-set small_buffers [lsort -unique $small_buffers]
 set_dont_use $small_buffers
 repair_electrical
 unset_dont_use $small_buffers
