@@ -282,8 +282,10 @@ CL-6   setup: trigger_sample into trig_time at         serious   N - 1 formed in
                                                                  thermometer code, and its word count is two        ns on 15 endpoints, TNS -2.72
                                                                  halves with a registered carry (a4e9256). The      ns; placed +0.51 ns with
                                                                  counters remaining and fill_count step their       0a66a35 (run 60), global
-                                                                 upper bits by a ready decrement or increment       route -0.49 ns (run 61), open
-                                                                 (0a66a35)
+                                                                 upper bits by a ready decrement or increment       route -0.49 ns (run 61), open;
+                                                                 (0a66a35)                                          run 84 (52fb179, the bit select
+                                                                                                                    last in the fill step):
+                                                                                                                    fill_count 0.5 ns or more, met
 CL-7   hold at the readout's clock-gate enables        serious   rd_clk tree from the north pin with the readout,   tree stage on run 25's
        (-0.47 ns ss) and removal on its reset tree;              each read row and every clk1 pin on heads of       placement (run record 13):
        rd_clk port skew 1.64 ns                                  their own and the ends lined up, so the capture    enable hold +1.411 ns, port
@@ -306,7 +308,10 @@ CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers b
                                                                                                                     1.000 ns (run record 24); run
                                                                                                                     80 (registers kept out of the
                                                                                                                     ECO's slew repair): 3.035 ns,
-                                                                                                                    0.533 ns, met (run record 25)
+                                                                                                                    0.533 ns, met (run record 25);
+                                                                                                                    run 84 (gate copies made at
+                                                                                                                    placement): 3.134 ns, 0.650 ns,
+                                                                                                                    skew missed (run record 26)
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate
@@ -326,5 +331,8 @@ CL-10  strip B's south end at 87% of its row area at   serious   on the overflow
                                                                                                                     76 (run record 24): the ECO's
                                                                                                                     diodes left 119 antenna nets on
                                                                                                                     a clean route; run 80 (run
-                                                                                                                    record 25): 125, open
+                                                                                                                    record 25): 125, open;
+                                                                                                                    run 84 (run record 26): 55
+                                                                                                                    with two ECO rounds and up to
+                                                                                                                    sixteen diodes a pin, open
 =====  ==============================================  ========  =================================================  ===============================

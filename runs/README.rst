@@ -91,6 +91,16 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 81   ECO, setup margin 0.2       ECO, routed         -0.980    -6.324    +0.048  153         --      30.4%          25
 82   ECO, sizing only            ECO, routed         -0.100    -0.144    +0.048  153         --      30.4%          25
 83   ECO, skew at fill_count     ECO, routed         +0.044    0.000     -0.263  153         --      30.4%          25
+84   clean checkout, 701ff8b     sign-off            -0.059    -0.076    +0.040  171         0       30.3%          26
+85   gate copies at placement    clock tree          -0.012    -0.012    +0.043  --          --      30.4%          26
+86   slew repair on GR estimate  global route        -0.359    --        --      483         --      30.4%          26
+87   setup repair on GR est.     global route        -0.037    -0.067    --      240         --      30.4%          26
+88   second ECO round            ECO, routed         -0.039    -0.039    +0.050  153         --      30.4%          26
+89   second round, 16 diodes     ECO, routed         -0.039    -0.039    +0.050  153         --      30.4%          26
+90   16 diodes, buf_6 and up     ECO, routed         -0.037    -0.037    +0.050  153         --      30.4%          26
+91   16 diodes, no clkbuf_1      ECO, routed         -0.057    -0.057    +0.051  153         --      30.4%          26
+92   round 2, no adjustments     ECO route, stopped  --        --        --      171         --      30.3%          26
+93   ECO without delay cells     ECO route, stopped  --        --        --      171         --      30.3%          26
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -214,3 +224,19 @@ folder copied (commits b6a58d1 and 384425f, 12 and 14 threads), and their figure
 extraction after the ECO, with hold at ff. Run 83 is the same on 14
 threads with an uncommitted change to the ECO, stopped after its route;
 figures as for runs 81 and 82.
+Runs 84 to 91 are in run record 26. Run 84 is ``make gplace`` from a clean
+clone of commit 1e2d50e (the RTL of commit 52fb179) on 6 threads, ``make
+droute`` in the same folder at commit 2e51448 on 12 threads, and ``make
+signoff`` there at commit 701ff8b on 14 threads, each of which reran only
+the stages whose inputs had changed; figures as for run 28. Runs 85 to 91
+worked on run 80's databases in folders of their own: run 85 ran placement
+and the tree from run 80's global placement (4 threads), with the tree's
+figures; runs 86 and 87 repaired on the routing estimate of run 80's global
+route and routed again (6 and 3 threads), with the figures of that estimate
+and hold not measured; runs 88 to 91 ran a second ECO round on run 80's ECO
+(5, 5, 5 and 3 threads), with the figures of the flow's extraction after it
+and hold at ff. Run 92 ran a second round on run 84's first in a
+folder of its own (4 threads) and was stopped in its route, and run 93 was
+``make signoff`` in run 84's folder at commit 1a86962 (14 threads), stopped
+when it was found running beside run 84's own make; neither has figures of
+its own.

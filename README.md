@@ -10,104 +10,103 @@ AXI4-Lite. It is one flat block on sky130hd with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, built with our own Yosys and
 OpenROAD Tcl flow.
 
-![placed cell density of run 80, column R with units in its gaps, column U in pairs](runs/25_run80_placement_density.png)
+![placed cell density of run 84, column R with units in its gaps, column U in pairs](runs/26_run84_placement_density.png)
 
-**Status: not signed off.** The latest block is run 80, the first layout of
-the RTL with the three repairs of commit 3682faf (A_THEN_B after a `SEQ`
-write, the AXI ready outputs at a core reset, and the HI registers latched
-by the LO read), built by make from a clean checkout (next section). With
-its open list the sign-off gives SIGNOFF OPEN on antenna, slack, clocks,
-electrical and the die-area goal. Hold is met (+0.049 ns at ff), routing,
-DRC and LVS pass, the core_clk insertion and skew meet their targets (3.035
-and 0.533 ns), and the port skews pass. Setup misses by 0.086 ns at ss on 2
-endpoints, a path through the sequencer's pre-trigger fill step that the
-route left at -0.063 ns and the ECO's route made worse. Six registers on one
-gated clock net see 164.9 ps of clock slew at tt against 150 ps. The ECO's
-diodes took the antenna nets from 580 to 125. Open as before are the slew
-and capacitance misses, which are wires that the router took round strip
-B's full parts, the stage margins and the die-area goal.
+**Status: not signed off.** The latest block is run 84, a layout of the RTL
+with the fill-step rewrite of commit 52fb179, built by make from a clean
+checkout (next section) with the clock-gate copies made at placement, a
+setup repair on the global route's estimate and the ECO in two rounds. With
+its open list the sign-off gives SIGNOFF OPEN on antenna, slack, electrical
+and the die-area goal. Setup misses by 0.059 ns at ss on 2 endpoints, the
+enable of one channel's sample-count clock gate, after the ECO's second
+round rerouted a net on its path the long way round; the fill step that
+missed in run 80 has 0.5 ns or more. Hold is met (+0.040 ns at ff), routing,
+DRC and LVS pass, the clock slew (138.0 ps at tt) and the port skews pass,
+and the core_clk insertion meets its target (3.134 ns). The core_clk skew
+over the registers and macros, 0.650 ns, misses the 0.6 ns target. The
+ECO's two rounds took the antenna nets from 575 to 55, the slew misses to
+216, 22 and 0 at ss, tt and ff and the capacitance misses to 2. The stage
+margins and the die-area goal are open.
 
 Three floorplans at the outline frozen at RTL freeze overflowed in global
 routing, the last of them the third floorplan of run 24 (23,829). The
 outline then grew at 1.6 by the steps that the routing demand asks for,
-11.4% more die area in all (section Outline below). On it the detailed
-route came down from 35,566 markers after two iterations (release 1.0, run
-33) to 33 after twelve (run 56), and to none in runs 72 and 80. Runs 58 to
-62 added a per-layer wire capacitance fitted to OpenRCX, a slew margin, a
+11.4% more die area in all (section Outline below). On it the detailed route
+came down from 35,566 markers after two iterations (release 1.0, run 33) to
+33 after twelve (run 56), and to none in runs 72, 80 and 84. Runs 58 to 62
+added a per-layer wire capacitance fitted to OpenRCX, a slew margin, a
 shorter sequencer path and the and2_0 as a don't-use cell
 (runs/21_capacitance_antennas.rst). Runs 63 to 67 rebuilt the core_clk root
 with lead drivers and relays at column R's crossings, made the trunk's own
 nets clock nets, legalized the axi_clk delay cells as they go in, and
 repaired antennas by jumpers on the overflowing global route
-(runs/22_clock_root_antennas_eco.rst), runs 74 to 79 put antenna diodes
-into the ECO (runs/24_eco_antennas.rst), and runs 80 to 83 laid out the
-repaired RTL (runs/25_rtl_repairs.rst). The open items and their figures
-are in `signoff/pending`, and run 80's recorded figures in
-`runs/signoff.csv`, which the sign-off command writes.
+(runs/22_clock_root_antennas_eco.rst), runs 74 to 79 put antenna diodes into
+the ECO (runs/24_eco_antennas.rst), runs 80 to 83 laid out the repaired RTL
+(runs/25_rtl_repairs.rst), and runs 84 to 93 rewrote the fill step, made the
+clock-gate copies at placement, repaired setup on the global route's
+estimate and ran the ECO twice (runs/26_fill_step_second_eco.rst). The open
+items and their figures are in `signoff/pending`, and run 84's recorded
+figures in `runs/signoff.csv`, which the sign-off command writes.
 
-What is closed on run 80: the RTL passes its testbench (the three preloaded
+What is closed on run 84: the RTL passes its testbench (the three preloaded
 runs and the 4-lane run included), coverage and mutants; hold; routing, DRC
-and LVS; the clock tree's insertion and skew and the port skews; static IR
-drop is 0.67%; the correlation of the flow's wire R and C with OpenRCX;
-scan shifts through all 18 chains of the final netlist, the four-state reset
-check and the AXI reset check pass. What is open: setup on 2 endpoints, 125
-antenna nets, slew and capacitance, the clock slew on one gated net, the
-stage margins and the die-area goal. The hand-off views of run 80 build and
-pass their own check at every mode and corner.
+and LVS; the core_clk insertion, the port skews and the clock slew; static
+IR drop is 0.68%; the correlation of the flow's wire R and C with OpenRCX;
+scan shifts through all 18 chains of the final netlist, and the floorplan,
+four-state and AXI reset checks pass. What is open: setup on 2 endpoints,
+the core_clk skew, 55 antenna nets, slew and capacitance, the stage margins
+and the die-area goal. The hand-off views of run 84 build and pass their
+own check at every mode and corner.
 
-## Run 80, from a clean checkout
+## Run 84, from a clean checkout
 
-Run 80 is `make droute THREADS=12` in a fresh clone of commit 843918f with
-an empty HOME and the repaired RTL of commit 3682faf in its working tree,
-then `make signoff THREADS=14` in the same folder at commit 3c8a5b7, which
-reran only the ECO and the stages after it. The RTL bytes are those of
-3682faf, so a checkout of the head rebuilds the same stages. The flow is
-run 76's, apart from the ECO, which keeps the kit's register, latch and
-clock-gate cells out of its repairs (run record 25). The detailed route
-ended its twelve iterations with 44 markers and the continued route with
-none, and the ECO's three routes each ended with none. With the open list
-brought to its figures the sign-off with `--record`, which wrote
-`runs/signoff.csv`, gives
+Run 84 is `make gplace THREADS=6` in a fresh clone of commit 1e2d50e with an
+empty HOME, then `make droute THREADS=12` in the same folder at commit
+2e51448 and `make signoff THREADS=14` there at commit 701ff8b. Each step
+reran only the stages whose inputs had changed, and the head's RTL, flow
+and constraints are those of 701ff8b, so a checkout of the head rebuilds the
+same stages. The detailed route ended its twelve iterations with 2 markers
+and the continued route with none, and each route of the ECO's two rounds
+ended with none. With the open list brought to its figures the sign-off
+with `--record`, which wrote `runs/signoff.csv`, gives
 
 ```
-SIGNOFF OPEN tae (not signed off): 23 passed; open: antenna, slack, clocks, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN tae (not signed off): 24 passed; open: antenna, slack, electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
 The `--release` form was not run. Of our own checks the floorplan check,
 correlation (met4 C at -6.7% the largest), the four-state check (64 of 64),
-the AXI reset check (6,100 of 6,100), the clock check (insertion 3.035 ns,
-skew 0.533 ns) and the scan shift through all 18 chains pass. The stage
-margins fail with 91, 110 and 0 of the 200 worst endpoints outside. The
-views check passes at all four modes and corners, and the backend bad
-inputs catch 13 of 14, the stage-margin case not, while the plain block
-fails that check. `make signoff` itself exits with an error, since its
-sign-off ran with run 76's open list.
+the AXI reset check (6,100 of 6,100) and the scan shift through all 18
+chains pass. The clock check gives an insertion of 3.134 ns and a skew of
+0.650 ns, which misses the 0.6 ns target. The stage margins fail with 48,
+51 and 38 of the 200 worst endpoints outside (22, 19 and 0 on the detailed
+route before the ECO). The views check passes at all four modes and
+corners, and the backend bad inputs catch 13 of 14, the stage-margin case
+not, while the plain block fails that check. `make signoff` itself exits
+with an error, since its sign-off ran with run 80's open list.
 
-Runs 81 and 82 ran the ECO again on run 80's route in copies of its folder,
-with a larger setup margin, and neither came back better: -0.980 ns and
--0.100 ns at ss on the flow's extraction. Run 83 put a clock buffer in front
-of the `fill_count` registers' gates, which met setup (+0.044 ns) but broke
-hold on their scan inputs (-0.263 ns at ff), and its change was not
-committed. The head's ECO is run 80's.
+Run 93 was to run the ECO again with delay cells kept out of its electrical
+repair, which run 84's ECO had used as buffers, but it collided with the
+views check of run 84's own make in the same folder and was stopped. The
+head keeps run 84's ECO, and run record 26 has the change.
 
 | row | figure |
 |---|---|
 | `tae:goals:die_area_um2` | 3,556,356 um2 against 3,192,024 (the outline at its second step) |
-| `tae:antenna` | 125 nets over the ratio, long met3 and met4 wires into small gates and 18 SRAM pins |
-| `tae:slack` | setup -0.086 ns at ss on 2 endpoints, `acq_pretrig[7]_reg` to `fill_count[23]_reg` |
-| `tae:electrical` | 379 slew misses at ss (115 at tt, 64 at ff) and 25 capacitance misses |
-| `tae:clocks` | 164.9 ps of clock slew at tt on the 6 registers of `u_channel3/width_lo_clk_1`; port skews pass |
-| `stage_margins` | 91, 110 and 0 of the 200 worst endpoints outside the place, tree and global-route margins |
+| `tae:antenna` | 55 nets over the ratio, 21 of them into SRAM pins, 8 that would need more than sixteen diodes |
+| `tae:slack` | setup -0.059 ns at ss on 2 endpoints, `acq_decimation[10]_reg` to `u_channel0/u_acquisition/u_sample_count_gate` |
+| `tae:electrical` | 216 slew misses at ss (22 at tt, none at ff) and 2 capacitance misses |
+| `clock_tree` | core_clk skew 0.650 ns against 0.6 |
+| `stage_margins` | 48, 51 and 38 of the 200 worst endpoints outside the place, tree and global-route margins |
 | `backend_cases` | 13 of 14 bad inputs caught, the stage-margin case cannot be told apart while the plain block fails |
 
-Run 76 (the frozen RTL, run record 24) gave SIGNOFF OPEN on antenna,
-clocks, electrical and the die-area goal, with setup +0.061 ns, 119
-antenna nets and core_clk skew 1.000 ns from one clock net that its ECO
-routed again. Run 72 (run 67's route continued, without the ECO) met the
-clock targets, with 576 antenna nets and a hold miss of 0.020 ns. Their
-figures stay in the run table.
+Run 80 (the repaired RTL before the fill-step rewrite, run record 25) gave
+SIGNOFF OPEN on antenna, slack, clocks, electrical and the die-area goal,
+with setup -0.086 ns, 125 antenna nets and the clock targets met. Run 76
+(the frozen RTL, run record 24) gave setup +0.061 ns, 119 antenna nets and
+a core_clk skew of 1.000 ns. Their figures stay in the run table.
 
-## Runs 58 to 83
+## Runs 58 to 93
 
 Runs 58 to 62 tested the capacitance, slew margin and antenna changes on
 clean clones (run record 21). The antenna repair on the overflowing route
@@ -138,18 +137,25 @@ stopped in the slew repair, which could not buffer into a macro held as a
 cell on a clock net, and its second kept the register, latch and
 clock-gate cells out of the repairs. Runs 81 and 82 ran the ECO on run 80's
 route with larger setup margins and came back worse, and run 83 with a
-clock buffer for useful skew, which broke hold.
+clock buffer for useful skew, which broke hold. Runs 84 to 93 are in run
+record 26. Run 84 placed, routed and signed off the block from a clean
+clone with the fill-step rewrite, the gate copies at placement, the setup
+repair on the global route's estimate and the ECO in two rounds, each of
+which runs 85 to 91 had tried first on run 80's databases. Run 92 tried a
+second round with other global-route settings on run 84's first, and run 93
+an ECO without delay cells, which collided with run 84's make in its folder;
+both were stopped.
 
-| figure | run 56 | run 62 | run 67 | run 72 | run 76 | run 80 |
-|---|---|---|---|---|---|---|
-| setup WNS at ss, final (ns) | -0.513 | -0.083 | +0.070 | +0.070 | +0.061 | -0.086 |
-| hold WNS, worst corner (ns) | +0.040 | -0.002 | -0.020 | -0.020 | +0.036 | +0.049 |
-| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.018 / 0.577 | 3.018 / 0.577 | 3.443 / 1.000 | 3.035 / 0.533 |
-| clock slew at tt (ps) | 146.9 | 143.2 | 145.6 | 145.6 | 553.8 | 164.9 |
-| global route overflow before / after repair | 118 / 188 | 215 / 285 | 154 / 187 | 154 / 187 | 154 / 187 | 153 / 182 |
-| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 35 / 4 / 7 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
-| slew misses at ss | 2,259 | 352 | 349 | 352 | 338 | 379 |
-| antenna nets | 701 | 699 | 576 | 576 | 119 | 125 |
+| figure | run 56 | run 62 | run 67 | run 72 | run 76 | run 80 | run 84 |
+|---|---|---|---|---|---|---|---|
+| setup WNS at ss, final (ns) | -0.513 | -0.083 | +0.070 | +0.070 | +0.061 | -0.086 | -0.059 |
+| hold WNS, worst corner (ns) | +0.040 | -0.002 | -0.020 | -0.020 | +0.036 | +0.049 | +0.040 |
+| core_clk insertion / skew (ns) | 3.438 / 0.522 | 3.605 / 0.501 | 3.018 / 0.577 | 3.018 / 0.577 | 3.443 / 1.000 | 3.035 / 0.533 | 3.134 / 0.650 |
+| clock slew at tt (ps) | 146.9 | 143.2 | 145.6 | 145.6 | 553.8 | 164.9 | 138.0 |
+| global route overflow before / after repair | 118 / 188 | 215 / 285 | 154 / 187 | 154 / 187 | 154 / 187 | 153 / 182 | 171 / 213 |
+| router markers / DRC / LVS shorts | 33 / 11 / 6 | 7 / 2 / 2 | 35 / 4 / 7 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
+| slew misses at ss | 2,259 | 352 | 349 | 352 | 338 | 379 | 216 |
+| antenna nets | 701 | 699 | 576 | 576 | 119 | 125 | 55 |
 
 ## Release 1.2
 
@@ -198,33 +204,33 @@ at ss. Its figures stay in run record 16 and in the run table.
 
 ## Targets and results
 
-Run 80 is the latest block above, and figures are its sign-off's on the
+Run 84 is the latest block above, and figures are its sign-off's on the
 extracted final block unless noted.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample rate per channel | 640 MS/s, every cycle | 640 | run 80, bench `test=workload` |
-| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 80, bench `test=workload` |
-| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 80, bench `test=workload` |
-| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.21 ns, after the tree -0.06 ns, after global routing -0.37 ns, after the detailed route -0.063 ns; final -0.086 ns on 2 endpoints, missed | run 80 |
-| hold | 0.05 ns uncertainty, every corner | +0.049 ns at ff, +0.122 ns at tt | run 80 |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.035 ns, 0.533 ns over 5,670 registers and macros | run 80, `scripts/clock_tree.tcl` |
-| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | core_clk 0.179 ns, axi_clk 0.120 ns, rd_clk 0.331 ns at ss | run 80, sign-off |
-| clock slew | 150 ps at tt | 164.9 ps on 6 pins of one gated clock net, missed | run 80, sign-off |
-| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 80 |
-| starting utilization | 46% at RTL freeze | 30.4% of 316,176 um2 on the grown outline | run 80 |
-| placed cells | about 38,000 | 35,460 with taps (16 lanes) | run 80, sign-off |
-| global route overflow | none | 153 before repair, 182 after | run 80 |
-| detailed route | no violations | no router markers, no DRC markers, LVS clean; 125 antenna nets | run 80, sign-off |
-| static IR drop | 3% per rail | 0.67% (12.0 mV) | run 80, sign-off |
-| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.7% | run 80, `scripts/correlation.tcl` |
-| stage margins, 200 worst endpoints | within each stage's margin | 91, 110 and 0 outside (place, tree, global route) | run 80, `scripts/stage_margins.tcl` |
-| coverage, lines and branches | 90% | 99.8%, 99.4% | run 80, sign-off `coverage` |
-| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor, `request_sent` without its reset, cannot reach a port under the minimum reset lengths) | run 80, sign-off `mutants` |
-| no control output unknown after each reset | all | 64 of 64 checks | run 80, `scripts/four_state.sh` |
-| one response for each AXI handshake around a core reset | all | 6,100 of 6,100 checks | `scripts/axi_reset.sh` on commit 3682faf |
-| scan shift through every chain | 18 chains | 18 of 18 on run 80's final netlist | run 80, `scripts/scan_shift.sh` |
-| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 80, `scripts/check_views.tcl` |
+| sample rate per channel | 640 MS/s, every cycle | 640 | run 84, bench `test=workload` |
+| trigger latency, west pins to `trig_flag` | 10 cycles | 8 | run 84, bench `test=workload` |
+| interpolated time after `trig_flag` (16 lanes) | 12 cycles | 11 | run 84, bench `test=workload` |
+| core clock | 80 MHz at ss 1.60 V 100 C, OCV 5%, 0.35 ns uncertainty | placed +0.37 ns, after the tree +0.27 ns, after global routing -0.25 ns, after the detailed route +0.020 ns; final -0.059 ns on 2 endpoints, missed | run 84 |
+| hold | 0.05 ns uncertainty, every corner | +0.040 ns at ff, +0.058 ns at tt | run 84 |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 3.134 ns, met; 0.650 ns over 5,670 registers and macros, missed | run 84, `scripts/clock_tree.tcl` |
+| port registers against their clock's mean | the sign-off's bound (core_clk 0.5 ns in func) | core_clk 0.217 ns, axi_clk 0.090 ns, rd_clk 0.190 ns at ss | run 84, sign-off |
+| clock slew | 150 ps at tt | 138.0 ps | run 84, sign-off |
+| die area (lock goal, the outline frozen at RTL freeze) | 3,192,024 um2 | 3,556,356 um2 (1,490.86 x 2,385.44 um, 1.600), missed | run 84 |
+| starting utilization | 46% at RTL freeze | 30.3% of 316,038 um2 on the grown outline | run 84 |
+| placed cells | about 38,000 | 36,325 with taps (16 lanes) | run 84, sign-off |
+| global route overflow | none | 171 before repair, 213 after | run 84 |
+| detailed route | no violations | no router markers, no DRC markers, LVS clean; 55 antenna nets | run 84, sign-off |
+| static IR drop | 3% per rail | 0.68% (12.2 mV) | run 84, sign-off |
+| correlation, per-layer R and C | 10% | every layer within it, the largest met4 C at -6.7% | run 84, `scripts/correlation.tcl` |
+| stage margins, 200 worst endpoints | within each stage's margin | 48, 51 and 38 outside (place, tree, global route) | run 84, `scripts/stage_margins.tcl` |
+| coverage, lines and branches | 90% | 99.8%, 99.4% | run 84, sign-off `coverage` |
+| mutants caught | at least 85% of all, 70% of control | 100%, 95% of control (the survivor, `request_sent` without its reset, cannot reach a port under the minimum reset lengths) | run 84, sign-off `mutants` |
+| no control output unknown after each reset | all | 64 of 64 checks | run 84, `scripts/four_state.sh` |
+| one response for each AXI handshake around a core reset | all | 6,100 of 6,100 checks | `scripts/axi_reset.sh` on commit 52fb179 |
+| scan shift through every chain | 18 chains | 18 of 18 on run 84's final netlist | run 84, `scripts/scan_shift.sh` |
+| hand-off views against the block | within 50 ps | every figure, all four modes and corners | run 84, `scripts/check_views.tcl` |
 
 ## RTL freeze
 
@@ -242,11 +248,11 @@ follows from the frozen netlist by the 46% rule of the specification:
 | starting utilization | 46.0% |
 
 From here on an RTL change needs a reason from a report, a review or a
-failing test (runs/09_rtl_freeze.rst). Seven have been made since, each with
+failing test (runs/09_rtl_freeze.rst). Eight have been made since, each with
 its report or failing tests in the commit and in the run record
 (runs/12_third_floorplan.rst, runs/19_window_register.rst,
-runs/20_sequencer_timing.rst, runs/21_capacitance_antennas.rst and
-runs/25_rtl_repairs.rst):
+runs/20_sequencer_timing.rst, runs/21_capacitance_antennas.rst,
+runs/25_rtl_repairs.rst and runs/26_fill_step_second_eco.rst):
 
 | change | reason | commit |
 |---|---|---|
@@ -263,7 +269,8 @@ The first three bring the synthesized area to 306,562 um2. Since commit 99f3079 
 leaves out the a222oi_1 cell, whose pins the detailed router could not reach (run record 18), for
 306,996 um2, and the window registers bring it to 314,776 um2 (314,905 um2 in run 56). With the
 sequencer change of 0a66a35 and the and2_0 kept out of synthesis (commit 670b6de) it is 314,708 um2
-(run 60), and with the repairs of 3682faf 316,176 um2 in 27,169 cells (run 80).
+(run 60), with the repairs of 3682faf 316,176 um2 in 27,169 cells (run 80), and with the fill
+step of 52fb179 316,038 um2 in 27,135 cells (run 84).
 
 ## Outline
 
@@ -322,7 +329,8 @@ CI builds in its own folder, `build/ci`, and places without the placer's
 timing-driven passes, which take most of the flow's 25 minutes of global
 placement (20 s without them), since CI judges only the placement's
 legality, constraints, floorplan and scan rules and the early sign-off. On a
-fresh clone of commit 73fd376 with an empty HOME, `.ci/run` passed in 240 s.
+fresh clone of commit c5e65af with an empty HOME, `.ci/run` passed in 479 s,
+with a sign-off run beside it (240 s on commit 73fd376 alone).
 CI judges the global placement, so the keep-out is judged by the rows and the
 power grid by its own shapes.
 
@@ -344,7 +352,7 @@ worst endpoints against each stage's estimate and margin) run in
 `make signoff`, with their bad inputs in `scripts/check_backend_cases.sh`.
 The clock-tree check judges the registers' and macros' clock pins and reports
 the clock gates' CLK pins apart, since a gate is a node inside the tree. On
-run 80's final block the backend bad inputs catch 13 of 14. The stage-margin
+run 84's final block the backend bad inputs catch 13 of 14. The stage-margin
 case cannot be told apart while the plain block already fails that check,
 and the met4 correlation case, missed in the same way up to run 56, is caught
 now that the block passes correlation.
@@ -365,13 +373,13 @@ the pins. With the trigger pins in the east edge's corners it passes on runs
 28 and 33 at every mode and corner. `make signoff` runs the check after the
 project's own checks.
 
-In run 80 `make droute` from a clean checkout took 6,168 s on 12 threads,
-of which 1,618 s in global placement, 2,100 s in the twelve detailed-route
-iterations and the rest mostly in the continued route (`droute_polish`, 21
-iterations), and `make signoff` after it took 3,163 s on 14 threads, of
-which 1,455 s in the ECO (137 s for the edit, 1,318 s for its routes), about
-640 s in the sign-off run and the rest in
-the views and our own checks.
+In run 84 `make gplace` from a clean checkout took 2,089 s in global
+placement on 6 threads, `make droute` after it 3,629 s on 12 threads, of
+which 1,981 s in the twelve detailed-route iterations and 145 s in the
+continued route, and `make signoff` after that took about 3,900 s on 14
+threads up to the views check, of which 2,348 s in the ECO's two rounds
+(179 s and 158 s for the edits, 1,095 s and 916 s for their routes) and
+about 640 s in the sign-off run.
 
 ## Verification
 
