@@ -58,6 +58,11 @@ set cells [cell_states $block]
 set pins [net_pins $block]
 global_route -start_incremental
 
+# Clock branches
+# The aim leaves 0.15 ns of the skew target for the ECO's route and for sign-off's extraction.
+set clock_skew_aim 0.45
+lassign [balance_clock_branches $block core_clk $clock_skew_aim] clock_steps clock_skew
+
 # Clock sinks
 # Neither repair may resize a register, latch or clock gate. In run 76 the slew repair resized a
 # trig_count port register, legalization moved it 84 um, and its clock net came back 1,019 um long
@@ -95,7 +100,17 @@ foreach net [$block getNets] {
 # The repair sizes its buffers for nets that have no wire yet, and the route then gives them the
 # wire. The buffers below buf_6 are kept out of it: after a second round on run 80's route (run 88),
 # 20 of the 23 capacitance misses were clkbuf_1 outputs of the repair, at up to 0.26 pF against 0.08.
+# The delay cells are kept out too, since without the small buffers the repair took them for its
+# buffers and sized buf_1 cells into them (run 84: 7 clkdlybuf4s18_2 inserted, 7 buf_1 resized).
 set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_1}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^sky130_fd_sc_hd__(clkdlybuf4s|dlygate4sd|dlymetal6s)} [$master getName]]} {
+            lappend small_buffers [$master getName]
+        }
+    }
+}
+set small_buffers [lsort -unique $small_buffers]
 set_dont_use $small_buffers
 repair_electrical
 unset_dont_use $small_buffers
@@ -167,5 +182,6 @@ set diodes [llength [dict keys [dict filter $final_cells script {name state} {
 set channel [open $out/reports/${eco_stage}_edit.rpt w]
 puts $channel "eco_skipped 0\ndrc_markers $start_markers\nantenna_violations [llength $start_antennas]"
 puts $channel "repaired_violations $repaired\ncells_added $added\ncells_resized $resized\ncells_removed $removed\ndiodes_added $diodes"
+puts $channel [format "clock_delay_steps %d\nclock_skew_balanced %.3f" $clock_steps $clock_skew]
 close $channel
 write_db $out/${eco_stage}_edit.odb

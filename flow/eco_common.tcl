@@ -300,3 +300,117 @@ proc electrical_nets {block path slew_limit} {
     close $channel
     return $nets
 }
+
+# Clock branch balance
+# The tree stage balances its branches on the placement estimate. Routed, a trunk net that goes round
+# a macro comes later than that (run 84: core_clk_lead_b1_net 0.095 pF estimated and 0.183 pF routed,
+# strip B's branches 0.3 ns later, skew 0.650 ns), so the branches are balanced again on the extracted
+# wires. Each delay cell of the tree stage may step along clock_delay_cells. Branches that end past
+# the window are made faster first; the window's upper edge is then the latest sink left, and
+# branches that start before its lower edge are made slower, as far as their ends allow. The window
+# is first centred on the sinks that no delay cell drives.
+proc clock_sink_pins {net} {
+    global clock_gate_cell
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            set liberty [sta::find_liberty_cell $master]
+            if {$master eq $clock_gate_cell || ($liberty ne "NULL" && ([$liberty is_buffer] || [$liberty is_inverter]))} {
+                set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                if {$output ne ""} { lappend pending $output }
+            } elseif {[regexp {^sky130_fd_sc_hd__s?e?df|_32x512_} $master]} {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc clock_window {pins} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin $pins {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path ne "NULL"} { lappend times [expr {1e9 * [$path arrival]}] }
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+proc balance_clock_branches {block clock aim} {
+    global clock_delay_cells
+    set database [ord::get_db]
+
+    # delay chains, and the sinks below the last cell of each
+    set chains [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp "^(${clock}_\\w+?)_delay\\d+\$" [$inst getName] -> branch] && [[$inst getMaster] getName] in $clock_delay_cells} {
+            dict lappend chains $branch $inst
+        }
+    }
+    set branches [dict create]
+    dict for {branch cells} $chains {
+        set names [lmap inst $cells { $inst getName }]
+        foreach inst $cells {
+            set net [[$inst findITerm X] getNet]
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+            if {![llength [lmap name $loads { expr {$name in $names ? 1 : [continue]} }]]} {
+                dict set branches $branch [clock_sink_pins [get_nets [$net getName]]]
+            }
+        }
+    }
+    set all_pins [clock_sink_pins [get_nets [[[$block findBTerm clk] getNet] getName]]]
+    lassign [clock_window $all_pins] earliest latest
+    puts [format "eco: %s sinks %.3f to %.3f ns at ss, skew %.3f ns, %d branches with delay cells" \
+        $clock $earliest $latest [expr {$latest - $earliest}] [dict size $branches]]
+
+    set held [dict create]
+    foreach pin $all_pins { dict set held [get_full_name $pin] $pin }
+    dict for {branch pins} $branches {
+        foreach pin $pins { dict unset held [get_full_name $pin] }
+    }
+    lassign [clock_window [dict values $held]] held_low held_high
+    set high [expr {max($held_high, ($held_low + $held_high + $aim) / 2.0)}]
+    set low [expr {$high - $aim}]
+    puts [format "eco: %d sinks without delay cells from %.3f to %.3f ns" [dict size $held] $held_low $held_high]
+
+    set steps 0
+    foreach direction {-1 1} {
+        if {$direction > 0} {
+            set high [expr {max($high, [lindex [clock_window $all_pins] 1])}]
+            set low [expr {$high - $aim}]
+        }
+        dict for {branch pins} $branches {
+            lassign [clock_window $pins] start end
+            while {($direction < 0 && $end > $high) || ($direction > 0 && $start < $low)} {
+                set best ""
+                foreach inst [dict get $chains $branch] {
+                    set master [[$inst getMaster] getName]
+                    set index [expr {[lsearch $clock_delay_cells $master] + $direction}]
+                    if {$index < 0 || $index >= [llength $clock_delay_cells]} continue
+                    $inst swapMaster [$database findMaster [lindex $clock_delay_cells $index]]
+                    lassign [clock_window $pins] new_start new_end
+                    $inst swapMaster [$database findMaster $master]
+                    if {$direction > 0 && $new_end > $high} continue
+                    set gain [expr {$direction < 0 ? $end - $new_end : $new_start - $start}]
+                    if {$gain > 0.001 && ($best eq "" || $gain > [lindex $best 1])} {
+                        set best [list $inst $gain [lindex $clock_delay_cells $index] $new_start $new_end]
+                    }
+                }
+                if {$best eq ""} break
+                lassign $best inst gain master start end
+                $inst swapMaster [$database findMaster $master]
+                incr steps
+                puts [format "eco: %s to %s, branch %.3f to %.3f ns" [$inst getName] $master $start $end]
+            }
+        }
+    }
+    lassign [clock_window $all_pins] earliest latest
+    puts [format "eco: %s sinks %.3f to %.3f ns at ss, skew %.3f ns after %d delay cell steps" \
+        $clock $earliest $latest [expr {$latest - $earliest}] $steps]
+    return [list $steps [expr {$latest - $earliest}]]
+}
