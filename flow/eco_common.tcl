@@ -305,10 +305,10 @@ proc electrical_nets {block path slew_limit} {
 # The tree stage balances its branches on the placement estimate. Routed, a trunk net that goes round
 # a macro comes later than that (run 84: core_clk_lead_b1_net 0.095 pF estimated and 0.183 pF routed,
 # strip B's branches 0.3 ns later, skew 0.650 ns), so the branches are balanced again on the extracted
-# wires. Each delay cell of the tree stage may step along clock_delay_cells. Branches that end past
-# the window are made faster first; the window's upper edge is then the latest sink left, and
-# branches that start before its lower edge are made slower, as far as their ends allow. The window
-# is first centred on the sinks that no delay cell drives.
+# wires. The window is the span of the aim that holds the most sinks. Each delay cell of the tree stage
+# may step along clock_delay_cells, faster on a branch that ends past the window and slower on one
+# that starts before it, and a step is taken only when the branch stays inside the window on its other
+# side. A second round thus keeps what the first one did (run 95 swung the same cells back and forth).
 proc clock_sink_pins {net} {
     global clock_gate_cell
     set sinks {}
@@ -331,14 +331,19 @@ proc clock_sink_pins {net} {
     return $sinks
 }
 
-proc clock_window {pins} {
+proc clock_arrivals {pins} {
     sta::worst_slack_cmd max
     set times {}
     foreach pin $pins {
         set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
         if {$path ne "NULL"} { lappend times [expr {1e9 * [$path arrival]}] }
     }
-    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    return [lsort -real $times]
+}
+
+proc clock_window {pins} {
+    set times [clock_arrivals $pins]
+    return [list [lindex $times 0] [lindex $times end]]
 }
 
 proc balance_clock_branches {block clock aim} {
@@ -363,49 +368,67 @@ proc balance_clock_branches {block clock aim} {
             }
         }
     }
+
+    # window of the aim over the most sinks
     set all_pins [clock_sink_pins [get_nets [[[$block findBTerm clk] getNet] getName]]]
-    lassign [clock_window $all_pins] earliest latest
+    set times [clock_arrivals $all_pins]
+    set earliest [lindex $times 0]
+    set latest [lindex $times end]
     puts [format "eco: %s sinks %.3f to %.3f ns at ss, skew %.3f ns, %d branches with delay cells" \
         $clock $earliest $latest [expr {$latest - $earliest}] [dict size $branches]]
-
-    set held [dict create]
-    foreach pin $all_pins { dict set held [get_full_name $pin] $pin }
-    dict for {branch pins} $branches {
-        foreach pin $pins { dict unset held [get_full_name $pin] }
+    if {$latest - $earliest <= $aim} { return [list 0 [expr {$latest - $earliest}]] }
+    set best_count 0
+    set last 0
+    for {set first 0} {$first < [llength $times]} {incr first} {
+        while {$last + 1 < [llength $times] && [lindex $times [expr {$last + 1}]] <= [lindex $times $first] + $aim} { incr last }
+        if {$last - $first + 1 > $best_count} {
+            set best_count [expr {$last - $first + 1}]
+            set low [lindex $times $first]
+        }
     }
-    lassign [clock_window [dict values $held]] held_low held_high
-    set high [expr {max($held_high, ($held_low + $held_high + $aim) / 2.0)}]
-    set low [expr {$high - $aim}]
-    puts [format "eco: %d sinks without delay cells from %.3f to %.3f ns" [dict size $held] $held_low $held_high]
+    set high [expr {$low + $aim}]
+    puts [format "eco: window %.3f to %.3f ns holds %d of %d sinks" $low $high $best_count [llength $times]]
 
+    # A branch that cannot come inside the window moves it in a second pass, to that branch's edge.
     set steps 0
-    foreach direction {-1 1} {
-        if {$direction > 0} {
-            set high [expr {max($high, [lindex [clock_window $all_pins] 1])}]
-            set low [expr {$high - $aim}]
+    foreach pass {1 2} {
+        if {$pass == 2} {
+            lassign [clock_window $all_pins] earliest latest
+            if {$latest - $earliest <= $aim} break
+            if {$latest > $high} {
+                set high $latest
+                set low [expr {$high - $aim}]
+            } else {
+                set low $earliest
+                set high [expr {$low + $aim}]
+            }
+            puts [format "eco: window %.3f to %.3f ns for the second pass" $low $high]
         }
         dict for {branch pins} $branches {
             lassign [clock_window $pins] start end
-            while {($direction < 0 && $end > $high) || ($direction > 0 && $start < $low)} {
-                set best ""
-                foreach inst [dict get $chains $branch] {
-                    set master [[$inst getMaster] getName]
-                    set index [expr {[lsearch $clock_delay_cells $master] + $direction}]
-                    if {$index < 0 || $index >= [llength $clock_delay_cells]} continue
-                    $inst swapMaster [$database findMaster [lindex $clock_delay_cells $index]]
-                    lassign [clock_window $pins] new_start new_end
-                    $inst swapMaster [$database findMaster $master]
-                    if {$direction > 0 && $new_end > $high} continue
-                    set gain [expr {$direction < 0 ? $end - $new_end : $new_start - $start}]
-                    if {$gain > 0.001 && ($best eq "" || $gain > [lindex $best 1])} {
-                        set best [list $inst $gain [lindex $clock_delay_cells $index] $new_start $new_end]
+            foreach direction {-1 1} {
+                while {($direction < 0 && $end > $high + 0.001) || ($direction > 0 && $start < $low - 0.001)} {
+                    set best ""
+                    foreach inst [dict get $chains $branch] {
+                        set master [[$inst getMaster] getName]
+                        set index [expr {[lsearch $clock_delay_cells $master] + $direction}]
+                        if {$index < 0 || $index >= [llength $clock_delay_cells]} continue
+                        $inst swapMaster [$database findMaster [lindex $clock_delay_cells $index]]
+                        lassign [clock_window $pins] new_start new_end
+                        $inst swapMaster [$database findMaster $master]
+                        if {$direction < 0 && $new_start < $low} continue
+                        if {$direction > 0 && $new_end > $high} continue
+                        set gain [expr {$direction < 0 ? $end - $new_end : $new_start - $start}]
+                        if {$gain > 0.001 && ($best eq "" || $gain > [lindex $best 1])} {
+                            set best [list $inst $gain [lindex $clock_delay_cells $index] $new_start $new_end]
+                        }
                     }
+                    if {$best eq ""} break
+                    lassign $best inst gain master start end
+                    $inst swapMaster [$database findMaster $master]
+                    incr steps
+                    puts [format "eco: %s to %s, branch %.3f to %.3f ns" [$inst getName] $master $start $end]
                 }
-                if {$best eq ""} break
-                lassign $best inst gain master start end
-                $inst swapMaster [$database findMaster $master]
-                incr steps
-                puts [format "eco: %s to %s, branch %.3f to %.3f ns" [$inst getName] $master $start $end]
             }
         }
     }
