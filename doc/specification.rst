@@ -104,9 +104,7 @@ starts the record with the word in stage 8 in that cycle. ``acq_trigger`` is
 high in the cycle of ``trig_flag``, and then T is position ``acq_trigger_pos``
 of the word in stage 8. ``acq_abort`` stops and discards. ``acq_decimation``
 (D - 1) and ``acq_pretrig`` (P) hold steady from ``acq_start`` to the end of
-the record. The sequencer also registers three compares of D - 1 with it,
-``acq_dense`` (below 7), ``acq_peak_on`` (3 or more) and ``acq_short`` (below
-16), so that no channel path begins with a 13-bit zero test. Each channel raises ``acq_done`` once both its banks have stopped, and
+the record. Each channel raises ``acq_done`` once both its banks have stopped, and
 gives the oldest word's addresses ``acq_sample_start`` and ``acq_peak_start``.
 
 Bank hand-over. The sequencer raises ``bank_ready`` when the record is

@@ -194,9 +194,6 @@ module tae
   logic acq_trigger;
   logic [2:0] acq_trigger_pos;
   logic [15:0] acq_decimation;
-  logic acq_dense;
-  logic acq_peak_on;
-  logic acq_short;
   logic [8:0] acq_pretrig;
   logic [CHANNELS-1:0] acq_done;
   logic [CHANNELS-1:0][8:0] acq_sample_start;
@@ -237,9 +234,6 @@ module tae
     .acq_trigger(acq_trigger),
     .acq_trigger_pos(acq_trigger_pos),
     .acq_decimation(acq_decimation),
-    .acq_dense(acq_dense),
-    .acq_peak_on(acq_peak_on),
-    .acq_short(acq_short),
     .acq_pretrig(acq_pretrig),
     .acq_done(acq_done[0]),
     .acq_sample_start(acq_sample_start[0]),
@@ -280,9 +274,6 @@ module tae
     .acq_trigger(acq_trigger),
     .acq_trigger_pos(acq_trigger_pos),
     .acq_decimation(acq_decimation),
-    .acq_dense(acq_dense),
-    .acq_peak_on(acq_peak_on),
-    .acq_short(acq_short),
     .acq_pretrig(acq_pretrig),
     .acq_done(acq_done[1]),
     .acq_sample_start(acq_sample_start[1]),
@@ -323,9 +314,6 @@ module tae
     .acq_trigger(acq_trigger),
     .acq_trigger_pos(acq_trigger_pos),
     .acq_decimation(acq_decimation),
-    .acq_dense(acq_dense),
-    .acq_peak_on(acq_peak_on),
-    .acq_short(acq_short),
     .acq_pretrig(acq_pretrig),
     .acq_done(acq_done[2]),
     .acq_sample_start(acq_sample_start[2]),
@@ -366,9 +354,6 @@ module tae
     .acq_trigger(acq_trigger),
     .acq_trigger_pos(acq_trigger_pos),
     .acq_decimation(acq_decimation),
-    .acq_dense(acq_dense),
-    .acq_peak_on(acq_peak_on),
-    .acq_short(acq_short),
     .acq_pretrig(acq_pretrig),
     .acq_done(acq_done[3]),
     .acq_sample_start(acq_sample_start[3]),
@@ -442,9 +427,6 @@ module tae
     .acq_trigger(acq_trigger),
     .acq_trigger_pos(acq_trigger_pos),
     .acq_decimation(acq_decimation),
-    .acq_dense(acq_dense),
-    .acq_peak_on(acq_peak_on),
-    .acq_short(acq_short),
     .acq_pretrig(acq_pretrig),
     .acq_done(acq_done),
     .acq_sample_start(acq_sample_start[0]),

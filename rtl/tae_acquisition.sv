@@ -18,9 +18,6 @@ module tae_acquisition (
   input  logic acq_trigger,
   input  logic [2:0] acq_trigger_pos,
   input  logic [15:0] acq_decimation,
-  input  logic acq_dense,
-  input  logic acq_peak_on,
-  input  logic acq_short,
   input  logic [8:0] acq_pretrig,
   output logic acq_done,
   output logic [8:0] acq_sample_start,
@@ -57,7 +54,7 @@ module tae_acquisition (
   logic finish;
   logic running;
 
-  assign peak_on = acq_peak_on;
+  assign peak_on = acq_decimation >= 16'd3;
   assign sample_stopped = triggered & (sample_count == {{8{sample_target[1]}}, sample_target});
   assign peak_stopped = triggered & (peak_count == {9'h1FF, ~peak_target});
   assign finish = sample_stopped & (peak_stopped | ~peak_on);
@@ -79,7 +76,7 @@ module tae_acquisition (
   logic [3:0][4:0] spot;
   logic [3:0] keep;
 
-  assign dense = acq_dense;
+  assign dense = acq_decimation < 16'd7;
   assign step = {1'b0, acq_decimation[2:0]} + 4'd1;
 
   // record start keeps sample 0
@@ -127,7 +124,7 @@ module tae_acquisition (
       near_next = 1'b1;
     end else begin
       skip_next = acq_decimation + {13'd0, first} - 16'd7;
-      near_next = acq_short & ({1'b0, acq_decimation[3:0]} + {2'b00, first} < 5'd15);
+      near_next = (acq_decimation[15:4] == 12'd0) & ({1'b0, acq_decimation[3:0]} + {2'b00, first} < 5'd15);
     end
   end
 

@@ -50,9 +50,6 @@ module tae_sequencer
   output logic acq_trigger,
   output logic [2:0] acq_trigger_pos,
   output logic [15:0] acq_decimation,
-  output logic acq_dense,
-  output logic acq_peak_on,
-  output logic acq_short,
   output logic [8:0] acq_pretrig,
   input  logic [CHANNELS-1:0] acq_done,
   input  logic [8:0] acq_sample_start,
@@ -460,21 +457,12 @@ module tae_sequencer
     .gated_clk(arm_clk)
   );
 
-  // The compares of D - 1 that the channels need are registered here with
-  // it, so that they always agree with acq_decimation and no channel path
-  // starts with a 13-bit zero test.
   always_ff @(posedge arm_clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_decimation <= 16'd1;
-      acq_dense <= 1'b1;
-      acq_peak_on <= 1'b0;
-      acq_short <= 1'b1;
       acq_pretrig <= 9'd0;
     end else begin
       acq_decimation <= decimation;
-      acq_dense <= decimation < 16'd7;
-      acq_peak_on <= decimation >= 16'd3;
-      acq_short <= decimation < 16'd16;
       acq_pretrig <= pretrig;
     end
   end
@@ -760,7 +748,7 @@ module tae_sequencer
       rec_sample_start <= 9'd0;
       rec_peak_start <= 9'd0;
     end else begin
-      rec_peak_valid <= acq_peak_on;
+      rec_peak_valid <= acq_decimation >= 16'd3;
       rec_sample_start <= acq_sample_start;
       rec_peak_start <= acq_peak_start;
     end
