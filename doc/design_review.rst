@@ -285,7 +285,10 @@ CL-6   setup: trigger_sample into trig_time at         serious   N - 1 formed in
                                                                  upper bits by a ready decrement or increment       route -0.49 ns (run 61), open;
                                                                  (0a66a35)                                          run 84 (52fb179, the bit select
                                                                                                                     last in the fill step):
-                                                                                                                    fill_count 0.5 ns or more, met
+                                                                                                                    fill_count 0.5 ns or more, met;
+                                                                                                                    run 96 (the ECO's clock
+                                                                                                                    balance): +0.031 ns, met (run
+                                                                                                                    record 27)
 CL-7   hold at the readout's clock-gate enables        serious   rd_clk tree from the north pin with the readout,   tree stage on run 25's
        (-0.47 ns ss) and removal on its reset tree;              each read row and every clk1 pin on heads of       placement (run record 13):
        rd_clk port skew 1.64 ns                                  their own and the ends lined up, so the capture    enable hold +1.411 ns, port
@@ -297,10 +300,10 @@ CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers b
                                                                  crossing's mouth behind a lead beside the root     run 46 on the near-clean route:
                                                                  and a relay at the mouth, so that the root drives  3.512 ns, skew 0.500 ns; run
                                                                  no long wire; every trunk net a clock net, so      52: 3.533 ns, 0.546 ns; run
-                                                                 that the estimates use the clock layers' RC        56: 3.438 ns, 0.522 ns, met;
-                                                                                                                    run 62 on the new layer C:
-                                                                                                                    3.605 ns, 0.501 ns; run 66
-                                                                                                                    (relays): 3.024 ns, 0.673 ns;
+                                                                 that the estimates use the clock layers' RC.       56: 3.438 ns, 0.522 ns, met;
+                                                                 The ECO steps the tree stage's delay cells to      run 62 on the new layer C:
+                                                                 balance the branches again on the extracted        3.605 ns, 0.501 ns; run 66
+                                                                 wires                                              (relays): 3.024 ns, 0.673 ns;
                                                                                                                     run 67 (clock nets): 3.018 ns,
                                                                                                                     0.577 ns, met (run record 22);
                                                                                                                     run 76: the ECO routed one
@@ -311,7 +314,10 @@ CL-8   core_clk insertion 3.866 ns on the extracted    serious   spine drivers b
                                                                                                                     0.533 ns, met (run record 25);
                                                                                                                     run 84 (gate copies made at
                                                                                                                     placement): 3.134 ns, 0.650 ns,
-                                                                                                                    skew missed (run record 26)
+                                                                                                                    skew missed (run record 26);
+                                                                                                                    run 96 (the ECO's clock
+                                                                                                                    balance): 3.161 ns, 0.512 ns,
+                                                                                                                    met (run record 27)
 CL-9   the SRAM's setup tables end at 0.04 ns, and     minor     the flow's copy of the view holds address, mask    specification, SRAM timing;
        the 0.75 ns limit that stood in let the flow              and data pins to 0.25 ns; the extrapolation        sign-off electrical
        extrapolate far past them                                 beyond 0.04 ns is written as an estimate
@@ -334,5 +340,7 @@ CL-10  strip B's south end at 87% of its row area at   serious   on the overflow
                                                                                                                     record 25): 125, open;
                                                                                                                     run 84 (run record 26): 55
                                                                                                                     with two ECO rounds and up to
-                                                                                                                    sixteen diodes a pin, open
+                                                                                                                    sixteen diodes a pin, open;
+                                                                                                                    run 96 (run record 27): 56,
+                                                                                                                    open
 =====  ==============================================  ========  =================================================  ===============================

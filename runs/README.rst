@@ -101,6 +101,9 @@ run  floorplan                   stage reached       WNS (ns)  TNS (ns)  hold   
 91   16 diodes, no clkbuf_1      ECO, routed         -0.057    -0.057    +0.051  153         --      30.4%          26
 92   round 2, no adjustments     ECO route, stopped  --        --        --      171         --      30.3%          26
 93   ECO without delay cells     ECO route, stopped  --        --        --      171         --      30.3%          26
+94   registered compares         continued route     +0.235    --        +0.039  188         119     30.4%          27
+95   ECO with clock balance      ECO, routed         +0.031    0         +0.042  171         --      30.3%          27
+96   clean checkout, 70c321b     sign-off            +0.031    0         +0.044  171         0       30.3%          27
 ===  ==========================  ==================  ========  ========  ======  ==========  ======  =============  ======
 
 Overflow is the count of global-route congestion markers, for runs 4 and 5
@@ -240,3 +243,13 @@ folder of its own (4 threads) and was stopped in its route, and run 93 was
 ``make signoff`` in run 84's folder at commit 1a86962 (14 threads), stopped
 when it was found running beside run 84's own make; neither has figures of
 its own.
+Runs 94 to 96 are in run record 27. Run 94 is ``make gplace`` and ``make
+droute`` from a clean clone of commit 4b8ac64 on 10 threads, stopped in the
+eleventh iteration of the continued route; its figures are the placed slack,
+the tree's hold at ff, the global route's overflow before repair and the
+continued route's markers when it was stopped. Run 95 ran both ECO rounds of
+commit 60ea517 on run 84's continued route in a folder of its own (4
+threads), with the figures of the flow's extraction after the second round
+and hold at ff. Run 96 is ``make signoff`` in run 84's folder at commit
+70c321b on 14 threads, which reran the ECO and the stages after it; figures
+as for run 28.
